@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeram_256x64 = 4.0
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 1.04167
+uncertainty_ns = [0.008, 0.03125]
