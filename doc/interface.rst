@@ -176,7 +176,7 @@ AXI4-Lite slave
 - Address bits [1:0] are ignored. Each register is 32 bits wide.
 - A write with ``wstrb`` other than 4'hF writes nothing and responds SLVERR.
 - Responses: OKAY (0), SLVERR (2) for an address inside a region that maps no register, for the error cases listed with each register, and for a transaction cut short by a core reset, DECERR (3) for an address outside every region. Read data is 0 with SLVERR and DECERR.
-- Writes to a read-only register are ignored and respond OKAY.
+- Writes to a read-only register are ignored and respond OKAY. This includes ``LOG[i]``, whose SLVERR rule applies to reads only.
 
 Address regions:
 
@@ -282,7 +282,7 @@ Top registers (0x0000)
      - 
      - word ``w`` (0 to 11) of the selected ring row: row bits [32w +: 32]
 
-Readout. The row buffer holds one 384-bit ring row. A read of ``READOUT_DATA[w]`` when the buffer does not hold the row that ``READOUT_ROW`` selects fetches that row from the capture first. When the capture refuses the row (see Ring), that read and every later read of the same row return SLVERR, and ``READOUT_STATUS[1]`` is set. A write to ``READOUT_ROW`` and any write into the capture's region empty the buffer, so that a row of an earlier capture is never served.
+Readout. The row buffer holds one 384-bit ring row. A read of ``READOUT_DATA[w]`` when the buffer does not hold the row that ``READOUT_ROW`` selects fetches that row from the capture first. When the capture refuses the row (see Ring), that read and every later read of the same row return SLVERR, and ``READOUT_STATUS[1]`` is set until the next fetch. A refused row is not fetched again until the buffer is emptied. A write to ``READOUT_ROW`` and any write into the capture's region empty the buffer, so that a row of an earlier capture is never served.
 
 Analyzer registers (0x1000 + 0x1000 c)
 --------------------------------------
@@ -385,23 +385,23 @@ Offsets not listed, and ``LIMIT[k]`` for ``k`` at or above LP, respond SLVERR.
 
 Window. ``sync_start`` starts the window counter at 0 when ``CTRL.run`` is 1, resets the window number, the phase counter and the sample index, and discards the sums in progress. The window is then active until ``run`` is written 0. While active, every valid cycle advances the counter. A window is ``128 * WINDOW`` valid cycles long, and the next window starts in the cycle after the last one, so no sample is lost between windows. The window length and ``TONE_SHIFT`` are copied into working registers at each window start, so a write applies to the first window that starts after the write has been acknowledged. A write that takes effect in the cycle a window closes therefore applies one window later. When ``sync_start`` arrives with ``run`` at 0, it resets the counters and leaves the window inactive.
 
-Window results. At each window end the analyzer latches a complete result set: the window number, sum, sum of squares, minimum, maximum, I and Q. ``CMD.snap`` copies the latest complete set into the held readout registers (offsets 0x080 to 0x0A8) in one cycle, and they keep it until the next ``snap``. Software therefore gives ``snap`` and then reads the words of one window in any order. A ``snap`` in the cycle in which a new set is latched copies the previous set. ``RES_SEQ`` tells which window the held set belongs to.
+Window results. At each window end the analyzer latches a complete result set: the window number, sum, sum of squares, minimum, maximum, I and Q. ``CMD.snap`` copies the latest complete set into the held readout registers (offsets 0x080 to 0x0A8) in one cycle, and they keep it until the next ``snap``. Software therefore gives ``snap`` and then reads the words of one window in any order. A ``snap`` in the cycle in which a new set is latched copies the previous set. ``RES_SEQ`` tells which window the held set belongs to. ``sync_start`` clears the latest set, so a ``snap`` before the first window end holds zeros with ``RES_SEQ[31]`` low.
 
 Statistics. Over the window, the sum and sum of squares of ``v`` and its least and largest value, over every sample of every valid cycle.
 
-Tone correlator. Sample ``p`` of the ``n``-th valid cycle of the window (``n`` from 0) has the index ``s = 8 (n mod 128) + p``. Its coefficient entry ``e[s]`` holds the I coefficient in bits [7:0] and the Q coefficient in bits [15:8], both signed. The I sum is the sum of ``v * ci[s]`` and the Q sum the sum of ``v * cq[s]`` over the window. At each window end the analyzer drives ``tone_i = sat24(I >>> TONE_SHIFT)`` and ``tone_q = sat24(Q >>> TONE_SHIFT)`` with ``tone_valid`` high for one cycle, where ``sat24`` saturates to the 24-bit signed range. ``tone_valid`` rises a fixed number of cycles, at most 12, after the window's last valid cycle at the analyzer's input; the four analyzers, started by one ``sync_start`` and given the same valid pattern, raise it in the same cycle.
+Tone correlator. Sample ``p`` of the ``n``-th valid cycle of the window (``n`` from 0) has the index ``s = 8 (n mod 128) + p``. Its coefficient entry ``e[s]`` holds the I coefficient in bits [7:0] and the Q coefficient in bits [15:8], both signed. The I sum is the sum of ``v * ci[s]`` and the Q sum the sum of ``v * cq[s]`` over the window. At each window end the analyzer drives ``tone_i = sat24(I >>> TONE_SHIFT)`` and ``tone_q = sat24(Q >>> TONE_SHIFT)`` with ``tone_valid`` high for one cycle, where ``sat24`` saturates to the 24-bit signed range. When the window's last sample is at the west pins in cycle 0, ``tone_valid`` is high at the analyzer's output in cycle 12. The four analyzers, started by one ``sync_start`` and given the same valid pattern, raise it in the same cycle.
 
-Coefficient table writes. The table macro has no write mask, so a row is written whole. Register writes to the words of one row are collected in a staging register. When all eight words of a row have been written, in any order and with no write to another row between, the row is written to the table in the first cycle in which the correlator does not read it. A write to a word of another row before the eighth word discards the partial row and starts collecting the new one. A read of ``COEF`` returns the table contents, which include every row completed before the read was issued, never the staging register. A row written while a window is active takes effect at the correlator's next read of that row, so the window in progress can mix old and new coefficients of that row; the first window that starts after the write has been acknowledged uses only the new ones.
+Coefficient table writes. The table macro has no write mask, so a row is written whole. Register writes to the words of one row are collected in a staging register. When all eight words of a row have been written, in any order and with no write to another row between, the row is written to the table in the first cycle in which the correlator does not read it. A write to a word of another row before the eighth word discards the partial row and starts collecting the new one. Writing a word twice keeps the second value, and writes to other registers leave the staging register alone. A read of ``COEF`` returns the table contents, which include every row completed before the read was issued, never the staging register. A row written while a window is active takes effect at the correlator's next read of that row, so the window in progress can mix old and new coefficients of that row; the first window that starts after the write has been acknowledged uses only the new ones.
 
 Events. In every valid cycle, registered at A3:
 
-- ``evt_glitch``: for some phase, ``|v[n] - 2 v[n-1] + v[n-2]| > GLITCH_THR``, where ``n`` runs over the sample sequence of valid cycles and phases 0 and 1 take ``v[n-1]`` and ``v[n-2]`` from phases 7 and 6 of the previous valid cycle. A phase whose two predecessors have not both arrived since reset is not judged.
+- ``evt_glitch``: for some phase, ``|v[n] - 2 v[n-1] + v[n-2]| > GLITCH_THR``, where ``n`` runs over the sample sequence of valid cycles and phases 0 and 1 take ``v[n-1]`` and ``v[n-2]`` from phases 7 and 6 of the previous valid cycle. A phase whose two predecessors have not both arrived since reset is not judged. The carried samples survive gaps and ``sync_start``; only reset clears them.
 - ``evt_limit[k]``: some sample's code is below the low bound or above the high bound of pair ``k``.
 - ``evt_ovr``: some over-range bit is high.
 
 Each event also sets its sticky bit in ``STATUS``. Events are low in gap cycles.
 
-Missing-code map. The map has 4,096 bits, one per code. In every valid cycle with ``CTRL.map_en`` high and no clear running, the sample of phase ``q`` sets the bit of its code, where ``q`` is the count of valid cycles since reset or ``sync_start``, modulo 8. So over any eight consecutive valid cycles each phase is sampled once. ``CMD.map_clear`` writes zeros to the 64 rows in 64 cycles, during which ``STATUS[2]`` is high and no update is made. A ``map_clear`` while a clear runs is ignored. A ``MAP`` read during a clear or concurrent with an update of the same row may or may not show that clear or update; the order is free.
+Missing-code map. The map has 4,096 bits, one per code. In every valid cycle with ``CTRL.map_en`` high and no clear running, the sample of phase ``q`` sets the bit of its code, where ``q`` is the count of valid cycles since reset or ``sync_start``, modulo 8. So over any eight consecutive valid cycles each phase is sampled once. The phase count advances in every valid cycle, whatever ``map_en`` is and whether a clear runs. ``CMD.map_clear`` writes zeros to the 64 rows in 64 cycles, during which ``STATUS[2]`` is high and no update is made. A ``map_clear`` while a clear runs is ignored. A ``MAP`` read during a clear or concurrent with an update of the same row may or may not show that clear or update; the order is free.
 
 Capture registers (0x5000)
 --------------------------
@@ -553,13 +553,13 @@ Sources. Each converter has a 16-bit source field in the stage masks: [0] glitch
 
 Event timing. The capture registers the analyzers' events, tone results and ``xtrig_in`` in its input register. The glitch, limit and over-range sources and ``xtrig_in`` are judged in the cycle in which they are in that register (the event cycle). A tone flag is judged in the cycle in which the magnitude check produces it.
 
-Timestamp. A 48-bit counter advances by one every cycle and wraps at 2^48. ``TS_LOAD`` mode 1 loads ``TS_PRESET`` so that the counter reads it in the cycle after the write takes effect. Mode 2 loads it so that the counter reads ``TS_PRESET`` in the cycle in which ``tb_trig`` is high at the pin after the next trigger. Mode 3 loads it so that the counter reads ``TS_PRESET`` in the cycle in which ``xtrig_in`` is high at the pin for the first time after the request. Two copies on the chip whose ``tb_trig`` and ``xtrig_in`` are joined through a path of ``d`` cycles are aligned by mode 2 in one and mode 3 in the other, with a preset larger by ``d`` in the second. A stage or log timestamp is the counter value in the event cycle, which is 6 cycles after the sample was at the west pins (2 after ``xtrig_in`` was at its pin).
+Timestamp. A 48-bit counter advances by one every cycle and wraps at 2^48. ``TS_LOAD`` mode 1 loads ``TS_PRESET`` so that the counter reads it in the cycle after the write takes effect. Mode 2 loads it so that the counter reads ``TS_PRESET`` in the cycle in which ``tb_trig`` is high at the pin after the next trigger. Mode 3 loads it so that the counter reads ``TS_PRESET`` in the cycle in which ``xtrig_in`` is high at the pin for the first time after the request. A new ``TS_LOAD`` write replaces a pending load. Mode 3 acts on a low-to-high change of ``xtrig_in``. Two copies on the chip whose ``tb_trig`` and ``xtrig_in`` are joined through a path of ``d`` cycles are aligned by mode 2 in one and mode 3 in the other, with a preset larger by ``d`` in the second. A stage or log timestamp is the counter value in the event cycle, which is 6 cycles after the sample was at the west pins (2 after ``xtrig_in`` was at its pin).
 
-Trigger sequencer. With ``SEQ_CTRL[0]`` set, stage ``k`` counts the event cycles in which any source in its masks is high. When the count reaches the stage's match count, the stage completes: its timestamp is recorded, and the sequencer moves to stage ``k + 1``, or, at the last stage, fires the trigger and returns to stage 0. ``CMD.force_trigger`` fires the trigger directly. The trigger is a one-cycle pulse on ``tb_trig``. After each trigger the holdoff counter runs for ``HOLDOFF`` cycles. While it runs, no stage counts and no trigger fires, ``force_trigger`` included: a trigger during holdoff is ignored. ``seq_restart`` and clearing ``SEQ_CTRL[0]`` return the sequencer to stage 0 with its counts at 0.
+Trigger sequencer. With ``SEQ_CTRL[0]`` set, stage ``k`` counts the event cycles in which any source in its masks is high. When the count reaches the stage's match count, the stage completes: its timestamp is recorded, and the sequencer moves to stage ``k + 1``, which counts from the next event cycle, or, at the last stage, fires the trigger and returns to stage 0. ``CMD.force_trigger`` fires the trigger directly and leaves the stage and its count as they are. The trigger is a one-cycle pulse on ``tb_trig``. After a trigger in event cycle ``e``, the holdoff covers event cycles ``e + 1`` to ``e + HOLDOFF``, with ``HOLDOFF`` read when the trigger fires. While it runs, no stage counts and no trigger fires, ``force_trigger`` included: a trigger during holdoff is ignored. ``seq_restart`` and clearing ``SEQ_CTRL[0]`` return the sequencer to stage 0 with its counts at 0.
 
-Tone magnitude check. When ``tone_valid[c]`` arrives, the magnitude ``tone_i^2 + tone_q^2`` of converter ``c`` (48 bits) is computed by one shared pair of squarers, serving the converters in turn, 0 first. Its bits [47:16] go to ``TONE_MAG[c]``, and the tone flag of ``c`` is high for one cycle when they are below ``TONE_LO[c]`` or above ``TONE_HI[c]``. The four results of one window end are produced within 12 cycles.
+Tone magnitude check. When ``tone_valid[c]`` arrives, the magnitude ``tone_i^2 + tone_q^2`` of converter ``c`` (48 bits) is computed by one shared pair of squarers, serving the converters in turn, 0 first. Its bits [47:16] go to ``TONE_MAG[c]``, and the tone flag of ``c`` is high for one cycle when they are below ``TONE_LO[c]`` or above ``TONE_HI[c]``. With ``tone_valid`` at the analyzers' outputs in cycle 12 as above, the flag of converter ``c`` is judged in cycle ``18 + c``, which is its event cycle.
 
-Ring. ``CMD.arm`` clears the rows-written count, the trigger row and the gap records, and starts the ring: from the next cycle, while armed, every cycle writes one 384-bit row of the samples in the capture's input register, laid out as ``smp_data``, whatever ``smp_valid`` is. Ring row ``r`` (0 to 511) is in bank ``r[8]`` at address ``r[7:0]``. The first trigger while armed records the row written in that cycle as the trigger row. The sample that caused a sequencer trigger is in row ``TRIG_ROW - 5`` (mod 512). After the trigger row, ``POST_ROWS`` more rows are written and the ring stops. ``CMD.disarm`` stops it at once. A trigger that fires before 512 rows have been written is recorded all the same; the rows before the first row written since arming are then not readable.
+Ring. ``CMD.arm`` clears the rows-written count, the trigger row and the gap records, and starts the ring: from the next cycle, while armed, every cycle writes one 384-bit row of the samples in the capture's input register, laid out as ``smp_data``, whatever ``smp_valid`` is. Ring row ``r`` (0 to 511) is in bank ``r[8]`` at address ``r[7:0]``. The first trigger while armed is recorded: the trigger row holds the samples that were at the west pins four cycles before ``tb_trig`` is high at its pin. The sample that caused a sequencer trigger is therefore in row ``TRIG_ROW - 5`` (mod 512). After the trigger row, ``POST_ROWS`` more rows are written and the ring stops, with ``STATUS[0]`` low and ``STATUS[2]`` high. ``CMD.disarm`` stops it at once and leaves ``STATUS[2]`` low. A trigger that fires before 512 rows have been written is recorded all the same; the rows before the first row written since arming are then not readable.
 
 Ring readout. A row is read through the top's readout buffer by its offset ``o`` from the trigger row. Let ``a`` be the number of rows written after the trigger row and ``N`` the rows-written count. Row ``TRIG_ROW + o`` (mod 512) is readable when the ring is not armed, a trigger row is recorded, and ``0 <= a - o <= N - 1``. The capture refuses any other row, and the top then returns SLVERR. A ring read while armed is refused, since the macros are single-port and busy with writes.
 

@@ -1,0 +1,89 @@
+Pangolin-TSP design review
+==========================
+
+The plan was reviewed before any design work, from the requirements and the plan alone, by working concrete cases through it. Each row below is a fault that was shown with a failing case, together with the fix that the design now carries and the test or run that covers it. Bench runs are the testbench's tests, selected by ``+test=NAME``, and their results are kept with the runs.
+
+The cases that held when they were recomputed are the coefficient read rate, the 9-cycle event latency, the shared tone squarer pair, the ring geometry, the two-cycle stimulus path, the bounded log read wait, the outline and pin counts per edge, the boundary and stimulus wire delays, and the SRAM access time with its derate.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix in the design
+     - covered by
+   * - R1
+     - high
+     - ``fakeram7_64x256`` has no write mask. Eight 32-bit register writes to one coefficient row each drive all 256 bits, so only the last word survives, and a read-modify-write needs two free slots and can lose a second write to the row.
+     - ``coef_ram`` gathers the row's eight words in a 256-bit staging register and writes the whole row in the first cycle in which the correlator does not read.
+     - ``coef_reload``
+   * - R2
+     - high
+     - A log entry carried a 16-bit mask for 21 to 45 sources and was written once per edge. A step on converter 0 raises glitch and limit pair 0 in one cycle, and the 1RW macro loses one of the two entries.
+     - One entry per event cycle in which any enabled group rises, with timestamp bits 46 to 0 and a 17-bit group mask. Which limit pair fired is read from the analyzer's sticky status.
+     - ``log``
+   * - R3
+     - high
+     - A timestamp with a registered carry between 24-bit halves reads the high half with a zero low half for one cycle at each low-half wrap, so a stamp taken then is 2^24 cycles early. Accumulators that close back-to-back windows meet the same carry at the high half.
+     - The timestamp is one 48-bit incrementer without a split carry, and it can be preset. A window result is the high half plus the pending carry while the high half restarts at zero.
+     - ``sequencer`` (stamps across 2^24 and 2^48), ``analyzer_math`` (full-scale windows across the low-half carry)
+   * - R4
+     - medium
+     - With ``smp_valid[2]`` low for three cycles while armed, the ring writes 24 values that are not samples, and a row has no spare bit to mark them.
+     - ``smp_valid`` goes to the capture. Each converter has a sticky gap flag and the rows of its gaps, cleared on arming.
+     - ``ring``
+   * - R5
+     - medium
+     - A trigger 40 cycles after arming with 128 post-trigger rows leaves about 340 readable rows from the previous capture or from power-up, returned with OKAY.
+     - A rows-written count since arming, saturating at 512, is kept, and a row outside it is refused with SLVERR.
+     - ``ring``
+   * - R6
+     - medium
+     - The six ring macros draw 36 mW over 8,427 um2 (4.3 W/mm2). Scaled to 50 um feeds, the top's drop over the ring row is about 3.5% against its 1.7% share, and the 512 M7 stimulus wires also cross that row in the way of the via stacks.
+     - 10 um pin channels spread the ring row to 2.7 W/mm2, the M8/M9 straps are doubled over it, the stimulus uses every other M7 track, and the feed points are at the chip's bump pitch, no coarser than 50 um.
+     - First ``signoff run --only ir`` at the top and at the capture, on the first routed databases. Not run yet.
+   * - R7
+     - medium
+     - An analyzer outline sized to 53% from the synthesized cells alone reaches about 57% once scan flops and SRAM hold buffers are in, and 60 to 66% after routing.
+     - Utilization is measured on the routed partition. The first outline is sized from the scan netlist plus about five hold buffers per macro input plus 10%, and it is corrected from the first routed run before RTL freeze.
+     - The project's utilization check on each routed partition. Not run yet.
+
+Second review of the plan
+-------------------------
+
+A second review of the plan found four more cases. Each is closed by a rule that the Pangolin-TSP interface now states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix in the interface
+     - covered by
+   * - S1
+     - high
+     - A 48-bit result or timestamp is read 32 bits at a time. A window can close, or the counter can carry, between the two reads, so the two words belong to different windows or different counter values.
+     - ``CMD.snap`` copies the latest result set of an analyzer, and the timestamps, trigger row, rows-written count and gap records of the capture, into held readout registers in one cycle. Software gives ``snap`` and then reads.
+     - ``analyzer_math``, ``sequencer``
+   * - S2
+     - medium
+     - The ``clk`` and ``aclk`` trees were balanced inside the block, but skew between the two clock pins was left out of the crossing's timing, so a crossing path could fail on the chip while passing here.
+     - An integration requirement holds ``aclk`` within 20 ps of a ``clk`` rising edge at the pins, either way, and these 20 ps are added to the setup and hold uncertainty between the two clocks.
+     - The constraints and the timing runs, not the testbench.
+   * - S3
+     - medium
+     - Once the ring has wrapped, the row of the first gap holds good samples again, so the gap record points at rows that are valid and says nothing about the rows that are not.
+     - The capture also keeps the latest gap's row and the number of rows written after it, saturating at 512 and frozen when the ring stops. Only rows after the latest gap are known to be valid.
+     - ``ring``
+   * - S4
+     - medium
+     - Register writes cannot align the timestamps of the two copies on the chip, because the two writes are separate transactions and land in different cycles.
+     - ``TS_LOAD`` mode 2 loads a staged preset at the copy's next trigger and mode 3 at the next rising edge of ``xtrig_in``, so both copies load on one hardware edge with their fixed cycle offset.
+     - ``sequencer``

@@ -1,0 +1,162 @@
+Pangolin-TSP integration notes
+==============================
+
+Pangolin-TSP is delivered as one hard block for the converter test instrument chip, which carries two copies of it. Each copy takes the sample streams of four converters from the JESD204C transport block on its west edge, passes the waveform generator's stimulus bus from north to south, is configured over AXI4-Lite on its north edge, and drives the timebase from its east edge. The die is about 210 x 420 um in ASAP7 (its outline is fixed at RTL freeze), with signal routing up to M7 and power on M8 and M9. Ports, registers and behaviour are specified in the Pangolin-TSP interface, and the floorplan and clocking in the Pangolin-TSP plan.
+
+Pins
+----
+
+The budgets are the delays outside the block that its constraints assume, counted from the clock edge. They are fixed as shares of the period, so they scale with the clock of each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - width
+     - position
+     - clock
+     - outside, at 960 MHz
+     - outside, at 1.0 GHz
+   * - west
+     - ``smp_data``, ``smp_ovr``, ``smp_valid``
+     - 420
+     - converter order from north to south, converters 0 and 1 beside the north row of analyzers
+     - ``clk``
+     - input 416.7 ps
+     - input 400 ps
+   * - north
+     - ``stim_in``
+     - 512
+     - centre, two halves of 256 bits on every other M7 track
+     - ``clk``
+     - input 468.8 ps
+     - input 450 ps
+   * - north
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - 4
+     - between the two halves of ``stim_in``
+     -
+     - clocks, asynchronous resets
+     - clocks, asynchronous resets
+   * - north
+     - ``s_axi_*``
+     - 120
+     - east half
+     - ``aclk``
+     - 937.5 ps each way
+     - 900 ps each way
+   * - south
+     - ``stim_out``
+     - 512
+     - centre, under the ``stim_in`` tracks
+     - ``clk``
+     - output 468.8 ps
+     - output 450 ps
+   * - east
+     - ``tb_trig``, ``tb_evt``, ``tb_irq``
+     - 6
+     - south part, beside the capture
+     - ``clk``
+     - output 520.8 ps
+     - output 500 ps
+   * - east
+     - ``xtrig_in``
+     - 1
+     - beside ``tb_trig``
+     - ``clk``
+     - input 572.9 ps
+     - input 550 ps
+   * - east
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 50
+     - north of the trigger pins
+     - ``clk``, ``aclk``
+     - 2000 ps in scan shift
+     - 2000 ps in scan shift
+
+- The exact pin positions are those of the top's LEF.
+- Minimum input and output delays are 0, so the chip gets no hold credit from the block's ports.
+- The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each data input and a ``BUFx4_ASAP7_75t_R`` driving each clock, and with 10 fF on each output. The chip's drivers must be at least that strong and its loads no larger.
+- ``scan_en`` and ``scan_mode`` must be held low in functional operation.
+
+Clocks
+------
+
+- ``clk`` is 1041.667 ps (960 MHz) in the base revision and 1000 ps (1.0 GHz) in the ECO revision.
+- ``aclk`` must come from the same source as ``clk``, at half its frequency, with rising edges aligned. At the block's pins each rising edge of ``aclk`` must lie within 20 ps of a rising edge of ``clk``, either way, at every corner. The block times the paths between the two clocks as synchronous and has no synchronizers between them, so this skew requirement is what keeps those paths correct on the chip.
+- The Liberty view gives the block's clock insertion delay, which the chip's tree balances against.
+- In scan shift both clocks run at 5 ns (200 MHz), aligned, from the tester.
+
+Resets
+------
+
+- ``rst_n`` resets the core and must be low for at least 16 ``clk`` cycles. ``aresetn`` resets the AXI side and must be low for at least 8 ``aclk`` cycles. These are the same length of time.
+- Both are asserted asynchronously and synchronized inside, so they can be released in any cycle. Either can be asserted alone, and the other domain keeps running. The behaviour of the AXI slave during and after each reset is given in the Pangolin-TSP interface, section Resets.
+- Every flop uses its reset synchronously, so the clocks must run for the whole minimum length.
+- With ``scan_mode`` high the reset pins drive the block's resets directly and are under tester control.
+
+Scan
+----
+
+- The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, four for each analyzer, four for the capture and four for the top. Chain 23 is on ``aclk`` and the others on ``clk``. The assignment of chains is given in the Pangolin-TSP interface, section Top ports.
+- Shift runs at 5 ns (200 MHz) with ``scan_en`` high. ``scan_mode`` is held high throughout test. ``scan_en`` also opens every clock gate.
+- The scan flops have an inverting output only, so each chain inverts its data once per flop. The hand-off includes the chain list with each chain's length, and a chain of odd length returns its input inverted.
+- The longest chain holds about 1,000 flops (an estimate until the first stitching), so one load takes about 5 us.
+
+Cross-trigger and timestamp alignment
+-------------------------------------
+
+Each copy's ``tb_trig`` can drive the other copy's ``xtrig_in``. A direct connection has 550 - 500 = 50 ps at 1.0 GHz (52 ps at base) for the chip's wire and the clock skew between the copies, because ``tb_trig`` may arrive at its pin 500 ps after the edge and ``xtrig_in`` is taken 550 ps after it. Where the chip cannot meet that, it registers the path. Let ``d`` be the number of cycles from ``tb_trig`` high at the first copy's pin to ``xtrig_in`` high at the second copy's pin, 0 for a direct connection and one more for each register stage.
+
+The two timestamp counters are aligned on one hardware edge as follows:
+
+1. Write ``TS_PRESET`` with a value ``P`` in the first copy and ``P + d`` in the second.
+2. Write ``TS_LOAD`` = 3 in the second copy (load at the next rising edge of ``xtrig_in``).
+3. Write ``TS_LOAD`` = 2 in the first copy (load at its next trigger).
+4. Fire a trigger in the first copy, for example with ``CMD.force_trigger`` outside holdoff.
+5. Read ``STATUS`` bit 7 in both copies. It is 0 once the load has taken place.
+
+The first copy then reads ``P`` in the cycle in which its ``tb_trig`` is high at the pin, and the second reads ``P + d`` ``d`` cycles later, so both counters hold the same value in every cycle. Step 2 must come before any trigger of the first copy, and no other edge may reach the second copy's ``xtrig_in`` in between. The trigger of step 4 also reaches the timebase on ``tb_trig``.
+
+Power
+-----
+
+- The block has one supply pair (``VDD``, ``VSS``) and no power domains. Its M8/M9 mesh carries the power, and its supply pins are on that mesh.
+- The chip must feed the mesh at its bump pitch, no coarser than 50 um, over the whole die (about 5 x 9 feed points per net at 50 um). The exact list of feed points will be listed in the top's sign-off configuration, against which the block's static drop is checked.
+- The block's share of the static drop is 2.5% per rail, from the feed points to the cells. The chip's drop up to the feed points is outside it.
+- The highest density is over the ring row along the south edge of the capture (about 2.7 W/mm2 over the macros and their pin channels). The macros draw 64 mW in all at their IR figures. The block's total power will come from the testbench's workload run, which has not run yet.
+
+Hand-off views
+--------------
+
+Each revision is delivered with its own set of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - full layout of the top with both partitions
+   * - LEF
+     - abstract of the top (outline, pins, obstructions, supply pins), and of each partition
+   * - Liberty
+     - timing model per corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), each written in a session with that corner alone and without the clock port's driving cell, and the partitions' models
+   * - netlist
+     - final Verilog of every level
+   * - SPEF
+     - extracted parasitics of every level, one set, since the kit has one RC set
+   * - SDC
+     - constraints by mode, ``func`` and ``shift``
+   * - scan chains
+     - chain list with the length of each chain
+
+The timing and power figures of the block rest on memory macros that have only a typical view, with a 10% derate, so the Liberty views are estimates in that respect.
+
+Revisions
+---------
+
+- The base revision closes at 960 MHz and serves the 7.68 GS/s converter parts.
+- The ECO revision closes at 1.0 GHz and serves the 8 GS/s grade in the next stepping. It is made from the signed-off base database by sizing, Vt swaps and buffering only.
+- Both revisions ship. Logic, outline, pins, macros and clock tree structure are the same in both, so the chip's floorplan and the LEF do not change between them. The Liberty, netlist, SPEF, GDS and SDC differ, and the pin budgets follow the period as in the table above.

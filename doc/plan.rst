@@ -1,0 +1,553 @@
+Pangolin-TSP plan
+=================
+
+Pangolin-TSP measures the sample streams of four converters under test, watches them for faults and keeps a pre/post-trigger record of all four. We build it in ASAP7 as three levels. Four instances of one hardened analyzer each take one converter, one hardened capture holds the trigger sequencer, the ring and the event log, and the top distributes the samples, carries the AXI4-Lite slave and the ring readout, and passes the 512-bit stimulus bus through. The base revision signs off at 960 MHz (SS, 0.63 V, 100 C), and a timing ECO on its database takes it to 1.0 GHz.
+
+What is seen at the ports and registers is specified in the Pangolin-TSP interface and is not repeated here. Figures that no run has measured yet are estimates, and they are collected at the end.
+
+Hierarchy and names
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - memories
+   * - ``analyzer``
+     - ``analyzer``
+     - ``u_analyzer_0`` to ``u_analyzer_3``
+     - 24,000
+     - one ``coef_ram``, one ``code_map_ram``
+   * - ``capture``
+     - ``capture``
+     - ``u_capture``
+     - 18,000
+     - six ``ring_ram``, one ``log_ram``
+   * - ``pangolin`` (top)
+     - ``pangolin``
+     -
+     - 11,000
+     - none
+
+The level names are used for the RTL modules, the sign-off configurations and the flow folders alike. The analyzer is hardened once and its abstract is placed four times, all in orientation R0. ``LIMIT_PAIRS`` is a constant of ``pangolin_pkg`` (planned 4, accepted 2 to 8). It is set once after the first synthesis to bring the analyzer nearest 24,000 cells, and no instance overrides it.
+
+The flat design holds about 4 x 24,000 + 18,000 + 11,000 = 125,000 placed cells, of which 53,000 are unique. These counts are the plan's estimates and are replaced by the first synthesis counts.
+
+Kit cells that the RTL uses directly sit behind wrappers: ``clock_gate`` (an ``ICGx1_ASAP7_75t_R`` with test enable), ``sync_cell`` (two-stage synchronizer) and ``reset_sync`` (synchronizer with the ``scan_mode`` bypass). The memories have one wrapper each, listed under Memories.
+
+Pipelines
+---------
+
+We register every partition input at the partition's edge and drive every output from a register, so a boundary path is a wire and buffers. Cycles are counted from a sample at the west pins in cycle 0. The top registers the pins, so its west register holds the sample in cycle 1.
+
+Analyzer
+~~~~~~~~
+
+Stages are named from the analyzer's input register A0, which holds the sample in cycle 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - A0
+     - 2
+     - input register (samples, over-range bits, valid, ``sync_start``)
+   * - A1
+     - 3
+     - second differences for all eight phases, limit compares, first squarer and Booth partial-product stage
+   * - A2
+     - 4
+     - glitch magnitude against ``GLITCH_THR``, limit reduction over the eight samples
+   * - A3
+     - 5
+     - ``evt_glitch``, ``evt_limit``, ``evt_ovr`` registered at the output, 8-way min and max done
+   * - A4
+     - 6
+     - end of the statistics and correlator adder trees
+   * - A5
+     - 7
+     - 48-bit accumulators, each as two 24-bit halves with the low half's carry registered into the high half
+   * - A6 to A9
+     - 8 to 11
+     - result as high half plus pending carry, right shift by ``TONE_SHIFT``, saturation to 24 bits, padding registers
+   * - A10
+     - 12
+     - ``tone_i``, ``tone_q``, ``tone_valid`` at the output
+
+The stages in cycles 2, 5 and 12 are fixed by the interface. The split of the arithmetic between them is the RTL's, and padding registers fill the stages that the arithmetic does not need.
+
+- The glitch detector carries phases 6 and 7 of the previous valid cycle into the next cycle's second differences.
+- The correlator uses sixteen 12x8 multipliers (I and Q for eight phases) with radix-4 Booth partial products. It reads ``coef_ram`` through a two-word prefetch that follows the sample index.
+- The window result is taken one cycle after the window ends as the high half plus the pending carry while the high half restarts at zero, so back-to-back windows lose nothing and no 48-bit carry chain lies in one cycle.
+- The longest window is 255 periods of 128 cycles, 261,120 samples (under 2^18). A square is at most 2^22, so the sum of squares stays under 2^40 and the 48-bit accumulators keep 8 bits spare at full scale.
+- The code map takes one sample per valid cycle in rotating phase and writes its bit with a one-hot mask, so no read-modify-write is needed.
+
+Capture
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 2
+     - input register holds the samples and ``smp_valid``, and the ring writes that row while armed
+   * - 6
+     - input register holds the analyzers' events (the event cycle), the timestamp is taken, the log entry is formed
+   * - 7
+     - stage match register, ``tb_evt`` leaves the capture
+   * - 8
+     - trigger register (the capture's ``tb_trig`` output)
+   * - 13
+     - input register holds ``tone_i``, ``tone_q`` and ``tone_valid``
+   * - 14 + c
+     - shared squarer pair starts on converter c, 0 first
+   * - 18 + c
+     - tone flag of converter c judged (its event cycle)
+
+The row that the ring writes in a cycle holds the input register's samples, which were at the pins two cycles earlier. The trigger row is the row written in the cycle in which the stage match decides to fire (cycle 7), which holds the samples of cycle 5. Since ``tb_trig`` is at the pin in cycle 9, the trigger row holds the samples at the pins four cycles before ``tb_trig``, and the sample that caused the trigger is in row ``TRIG_ROW - 5``. An ``xtrig_in`` edge at the pin in cycle 0 is in the top's east input register in cycle 1 and in the capture's input register in cycle 2, which is its event cycle.
+
+- The timestamp counter is one 48-bit incrementer with no split carry (about 330 ps at SS, an estimate), because a stamp can be taken in any cycle. At 1.0 GHz it wraps after 2^48 ns, about 78 hours.
+- The tone check uses one pair of 24x24 squarers in turn for the four converters. A window lasts at least 128 cycles, so the pair serves at most four results per 128 cycles.
+- Ring row r (0 to 511) is in bank r[8] at address r[7:0].
+- The log writes at most one 64-bit entry per cycle, and a register read of it waits for a cycle without a write.
+
+Top
+~~~
+
+- West input registers and the fan-out of each converter's 104 bits to its analyzer and of the 384 sample bits and ``smp_valid`` to the capture.
+- AXI4-Lite slave on ``aclk`` and the bridge to the register bus on ``clk``, which is broadcast to the five partitions with one request line each.
+- Readout row buffer, which fetches one 384-bit ring row over ``ring_rd_*`` and serves it as twelve words.
+- Stimulus pass-through, 512 bits in two register stages on ``clk`` with no reset, no enable and no clock gate, so it is exactly two cycles from pin to pin in every state.
+- Reset synchronizers, the ``sync_start`` pulse register and the east output registers, which drive ``tb_trig`` in cycle 9 and ``tb_evt`` in cycle 8.
+
+Event latency
+~~~~~~~~~~~~~
+
+A glitch or limit event reaches the ``tb_trig`` pin in 9 cycles (top west register, A0, A1, A2, A3, capture input register, stage match, trigger register, east register). The requirement is 12, so 3 cycles are spare. We keep them for closure before RTL freeze, for example a register stage on a long boundary wire or one more stage in the glitch magnitude. Any such change moves the latency table of the Pangolin-TSP interface and the testbench with it. After RTL freeze the ECO may not add registers, so the spare cycles can no longer be spent.
+
+Throughput
+----------
+
+Every unit takes a full cycle's samples in every cycle, so the block runs at eight samples per converter per cycle with no stall (7.68 GS/s at 960 MHz and 8 GS/s at 1.0 GHz).
+
+- The correlator uses 8 coefficient entries per cycle and a table word holds 16, so the table is read at most every other cycle, which leaves every other cycle free for row writes.
+- The code map macro is 1R1W and takes one masked write per cycle.
+- The ring writes 384 bits per cycle while armed, one row across the three macros of one bank. Two banks of 256 rows give 512 rows, or 4,096 samples per converter.
+- The workload run of the testbench measures samples per cycle, ring bits per cycle, the event latency and the stimulus latency, and these are goals of the top's sign-off.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - wrapper
+     - IR figure
+   * - tone coefficients, 1,024 x (8-bit I, 8-bit Q)
+     - ``fakeram7_64x256`` (1RW, no write mask)
+     - 4
+     - 33.25 x 46.80
+     - ``coef_ram``
+     - 4 mW
+   * - missing-code map, 4,096 x 1 bit
+     - ``fakeregfile_64x64`` (1R1W, write mask)
+     - 4
+     - 8.36 x 28.00
+     - ``code_map_ram``
+     - 2 mW
+   * - pre/post-trigger ring
+     - ``fakeram_256x128`` (1RW)
+     - 6
+     - 16.72 x 84.00
+     - ``ring_ram``
+     - 6 mW
+   * - event log
+     - ``fakeram_256x64`` (1RW)
+     - 1
+     - 16.72 x 42.00
+     - ``log_ram``
+     - 4 mW
+
+The macros total 4 x 6 + 36 + 4 = 64 mW at their IR figures.
+
+- Every macro has only a typical Liberty view, so it is timed with a 10% derate at every corner. Its access time of 218 ps becomes about 240 ps and its 50 ps setup becomes 55 ps. Every timing and power figure that rests on these views is an estimate.
+- Every signal pin of these macros is on M4 along one edge (the west edge in R0). Each macro is placed with that edge toward the logic that it serves.
+- The kit ships no usable simulation model for ``fakeram7_64x256`` or ``fakeregfile_64x64``, so the testbench uses behavioural models of our own for all four macros.
+- ``coef_ram`` collects the eight 32-bit words of a row in a 256-bit staging register and writes the whole row in the first cycle in which the correlator does not read, because the macro has no write mask.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period at base
+     - period after the ECO
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - ``func``
+     - 1041.667 ps
+     - 1000 ps
+     - 3% of the period (31.25 ps, then 30 ps)
+     - 8 ps
+   * - ``aclk``
+     - ``func``
+     - 2083.333 ps
+     - 2000 ps
+     - 3% of the period (62.5 ps, then 60 ps)
+     - 8 ps
+   * - between ``clk`` and ``aclk``
+     - ``func``
+     - one ``clk`` period
+     - one ``clk`` period
+     - 3% of the ``clk`` period plus 20 ps (51.25 ps, then 50 ps)
+     - 8 + 20 = 28 ps
+   * - ``clk`` and ``aclk``
+     - ``shift``
+     - 5000 ps
+     - 5000 ps
+     - 150 ps
+     - 8 ps
+
+- The SDC clocks take the port names. ``aclk`` runs at half the frequency of ``clk`` with rising edges aligned, and it comes from the same source outside the block.
+- We time the two clocks as synchronous, with no clock groups and no synchronizers between them, and the top's sign-off configuration lists them as related clocks. A crossing path gets one ``clk`` period, because every other ``clk`` edge has an ``aclk`` edge on it.
+- The integration requirement allows the two clocks 20 ps of skew at the pins either way. We add those 20 ps to the setup and hold uncertainty between the two clocks, which gives the figures in the table.
+- One ``clk`` tree enters at the north edge above the vertical channel and runs its trunk down that channel. The partitions' insertion delays, read from their views, are balanced against the top's own flops, and flat timing across the levels checks the result.
+- The ``aclk`` tree is balanced to the insertion delay of the ``clk`` tree, so crossing paths see only the mismatch of the two trees and the pin skew.
+- The edge-strip registers on port paths get a short, balanced branch of their own, so that they stay inside the sign-off's bound on port register skew.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins. Each passes a two-stage synchronizer in its own domain. The core reset then reaches the partitions through two distribution stages, one in the top and the partition's own input register. Every flop with a reset uses it synchronously, because the ASAP7 scan flops have no asynchronous reset. In ``scan_mode`` the pins drive the resets directly. The behaviour during and after each reset is specified in the Pangolin-TSP interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length at the pin
+     - made up of
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - 2 synchronizer + 2 distribution + 8 capture control pipeline + 4 spare
+   * - ``aresetn``
+     - 8 ``aclk`` cycles
+     - 2 synchronizer + 1 AXI state and outputs + 2 handshake with the core side + 3 spare
+
+- From a random power-up state the synchronizer and distribution flops can hold a released value, and they carry no reset of their own. The pin must therefore be low for 4 cycles before every partition sees the reset asserted. The capture's control pipeline, the longest that must clear while the reset is held, then needs 8 more.
+- The 4 spare cycles also cover the one cycle by which the synchronizer can shorten an asynchronous pulse. The AXI side sees at least 7 ``aclk`` edges of a core reset, enough to refuse new transfers and to answer a transaction in flight with SLVERR.
+- ``aresetn`` clears only the AXI side of the bridge. Its 8 ``aclk`` cycles cover the synchronizer from a random state, one cycle for the AXI state and output registers, and the request and acknowledge of a core-side transaction in flight, which the bridge's transaction tag then ignores.
+- 16 ``clk`` cycles and 8 ``aclk`` cycles are the same time, so a reset of both needs that one length.
+
+Scan
+----
+
+- Full scan with muxed scan flops. ASAP7 ``SDFH`` flops have a ``QN`` output only, so every flop inverts the chain. A chain of odd length returns its input inverted, and the scan shift simulation and the tester must use each chain's length parity.
+- Each partition has 4 chains and the top has 4 of its own, 24 in all. The assignment of ``scan_in`` and ``scan_out`` bits is given in the Pangolin-TSP interface, section Top ports. The top's ``aclk`` flops are on chain 23 alone, so that no shift path crosses between the two clock trees.
+- Chains are stitched by location after placement. In the RTL the partitions' ``scan_out`` is tied to 0 and ``scan_in`` is unused.
+- Shift runs at 5 ns (200 MHz) with ``scan_en`` high. ``scan_mode`` stays high for the whole test and selects the reset pins in place of the synchronized resets.
+- At the flop estimates below an analyzer chain holds about 1,000 flops, a capture chain about 900, and a top ``clk`` chain about 800, so one load takes about 1,000 shift cycles, or 5 us. These are estimates until the first stitching.
+- The platform's default don't-use list holds ``SDF*`` and ``ICG*``. Our flow takes them off it, because scan insertion and the clock gates need them.
+
+Clock gating
+------------
+
+Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, with ``scan_en`` as the test enable of every gate, so every flop shifts in ``shift``. We gate every register group that has an enable: accumulators, window result and held readout registers, configuration registers, the coefficient staging register, ring write registers and log entry registers. The stimulus stages, the reset synchronizers and the timestamp counter are never gated. The gating checks are timed with the rest at every corner.
+
+Floorplan
+---------
+
+The die is about 210 um wide and 420 um tall (1:2). Data flows from west to east and from north to south. Partitions use M1 to M5, the top routes to M7, and M8 and M9 carry only power. Coordinates below are from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - north band
+     - 8 to 204
+     - 389 to 420
+     - AXI slave and bridge, register bus root, reset synchronizers, clock entry
+   * - ``u_analyzer_0``, ``u_analyzer_1``
+     - 8 to 100, 112 to 204
+     - 275 to 389
+     - converters 0 and 1
+   * - channel 1
+     - 8 to 204
+     - 263 to 275
+     - stimulus stage 1, register bus to the south row
+   * - ``u_analyzer_2``, ``u_analyzer_3``
+     - 8 to 100, 112 to 204
+     - 149 to 263
+     - converters 2 and 3
+   * - vertical channel
+     - 100 to 112
+     - 149 to 389
+     - clock trunk and register bus
+   * - channel 2
+     - 8 to 204
+     - 137 to 149
+     - stimulus stage 2, events and tone results to the capture
+   * - ``u_capture``
+     - 8 to 196
+     - 12 to 137
+     - ring macros along the south edge, log at the east end of that row
+   * - east gap
+     - 196 to 204
+     - 12 to 137
+     - trigger and interrupt path from the capture to the east strip
+   * - south band
+     - 8 to 204
+     - 0 to 12
+     - readout row buffer next to ``ring_rd_*``, ``stim_out`` port buffers
+   * - west strip
+     - 0 to 8
+     - 0 to 420
+     - west input registers in converter order from north to south
+   * - east strip
+     - 204 to 210
+     - 0 to 420
+     - east output and input registers, scan port buffers
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+The utilization targets (53% for the analyzer and 52% for the capture, cells and macros over the core) apply to the routed partitions, and our own utilization check measures them there. The first outline is therefore sized from the scan-inserted netlist plus the SRAM hold buffers (about five per macro input) plus 10% for the clock tree and repair. We take the cell estimates of 24,000 and 18,000 with an average area of 0.125 um2 per synthesized cell (for the analyzer, 4,000 flops at 0.29 um2 and 20,000 other cells at 0.092 um2). A muxed scan flop (``SDFHx1``) is 0.073 um2 larger than the plain flop, and a hold buffer (``BUFx2``) is 0.073 um2. All of these are estimates to be replaced by the first synthesis counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - analyzer (um2)
+     - capture (um2)
+   * - synthesized cells
+     - 24,000 x 0.125 = 3,000
+     - 18,000 x 0.125 = 2,250
+   * - scan flops
+     - 4,000 x 0.073 = 292
+     - 3,500 x 0.073 = 256
+   * - SRAM hold buffers
+     - 406 inputs x 5 x 0.073 = 148
+     - 902 inputs x 5 x 0.073 = 329
+   * - clock tree and repair, 10%
+     - 344
+     - 284
+   * - cells at routing
+     - 3,784
+     - 3,119
+   * - macros
+     - 1,556 + 234 = 1,790
+     - 6 x 1,404 + 702 = 9,129
+   * - cells and macros
+     - 5,574
+     - 12,248
+   * - core at the target
+     - 5,574 / 0.53 = 10,517
+     - 12,248 / 0.52 = 23,554
+   * - outline
+     - 92 x 114 = 10,488 (53.1%)
+     - 188 x 125 = 23,500 (52.1%)
+
+The macro inputs counted are the data, address and control pins without clocks (264 and 142 per analyzer, 138 per ring macro and 74 for the log). The outline is corrected from the first routed run before RTL freeze.
+
+- Analyzer. Samples enter on the west edge, the register bus, clock and scan on the north edge, and events and tone results leave on the south edge. ``coef_ram`` and ``code_map_ram`` stand against the east edge, 46.8 + 28.0 = 74.8 um of the 114 um, with their pin edges facing west into the logic.
+- Capture. The six ring macros and the log stand in one row along the south edge, each with a pin channel of about 10 um on its west side, so the row is 7 x (16.72 + 10) = 187 um long, which sets the width of 188 um. The ring macros are in bank order from west to east, and the log at the east end sits next to the sequencer. Samples enter on the west edge, and events, tone results and the register bus on the north edge. ``tb_*`` leaves on the east edge and ``ring_rd_*`` on the south edge, between the macros.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+- Width. West strip 8 + two analyzers 2 x 92 + vertical channel 12 + east strip 6 = 210 um.
+- Height. South band 12 + capture 125 + channel 2 12 + two analyzers 2 x 114 + channel 1 12 + north band 31 = 420 um.
+- The channels are 12 um wide, the most that the requirements allow. The partitions take 4 x 10,488 + 23,500 = 65,452 um2 of the 88,200 um2 die, and the top's own cells (about 1,700 um2 at routing, an estimate) take under 8% of the rest, which is kept for the buses and the edge registers.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+- West edge. The sample pins are in converter order from north to south, converters 0 and 1 beside the north row of analyzers and converters 2 and 3 beside the south row.
+- North edge. ``stim_in`` in the centre in two halves of 256 bits, with ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` in a gap of about 2 um between them above the vertical channel, and ``s_axi_*`` in the east half.
+- South edge. ``stim_out`` in the centre, under the same tracks as ``stim_in``.
+- East edge. ``tb_trig``, ``tb_evt``, ``tb_irq`` and ``xtrig_in`` in the south part beside the capture, and the scan ports north of them.
+- The stimulus wires use every other M7 track, so the power via stacks pass between them. The 512 wires then span 512 x 2 x 0.064 = 65.5 um plus the clock gap, centred on the vertical channel.
+- The samples for ``u_analyzer_1`` and ``u_analyzer_3`` cross the west analyzers on M6. The stimulus bus runs on M7, so the two buses cross at right angles and share no channel. The capture's copy of the samples (388 wires) runs south on M7 over the west analyzers. On every other track it needs 388 x 0.128 = 50 um, which fits in the 64 um west of the stimulus span.
+
+Stimulus bus
+~~~~~~~~~~~~
+
+Stage 1 sits in channel 1 and stage 2 in channel 2. Our script places the 1,024 flops in bit order under their M7 tracks before global placement and fixes them there. A row of the 65.5 um span holds 48 flops of 1.35 um, so 512 flops need 11 rows, about 3 um of the channel, or about 6 um at half density.
+
+The segments are set by the channel positions. Pin to stage 1 is 420 - 269 = 151 um, stage 1 to stage 2 is 269 - 143 = 126 um, and stage 2 to the pin is 143 um. With the kit's M7 figures (12.5 ohm/um, 0.147 fF/um) the longest segment has 1.9 kohm and 22 fF, and its wire delay, 0.38 RC, is about 16 ps. A ``BUFx4`` driving that load at SS adds about 75 ps. The estimate is about 90 ps per segment, against 573 ps that the block keeps at the pins at base and a full cycle between the stages.
+
+Boundary paths and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two partitions, or between a partition and the top, starts at a register and ends at a register. We split its period as follows in the first partition constraints, counted from the mean clock arrival at the registers:
+
+- 25% inside the launching partition (clock to output and the pin buffer), so its output delay is 75% of the period.
+- 50% for the top's wire and repeaters.
+- 25% inside the receiving partition (pin buffer and setup), so its input delay is 75% of the period.
+
+At base the two inner shares are 260 ps each. A flop's clock-to-output at SS is about 90 ps and a ``BUFx4`` about 75 ps, which leaves about 60 ps after the 31 ps of uncertainty. The top's share is 521 ps. The partitions' port budgets are not part of the locked limits, and the flow may re-split them from the top's paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - long wire
+     - length (um)
+     - layer
+     - estimate at SS
+   * - stimulus segment, longest
+     - 151
+     - M7
+     - 16 ps wire, about 90 ps with its driver
+   * - west register to ``u_analyzer_1`` and ``u_analyzer_3``
+     - 105
+     - M6
+     - 9 ps wire, about 85 ps with its driver
+   * - events and tone results, ``u_analyzer_0`` to the capture
+     - 140
+     - M7
+     - 14 ps wire, about 90 ps with its driver
+   * - west pins of converter 0 to the capture's copy
+     - 290
+     - M7
+     - 59 ps unrepeated, about 180 ps with one repeater
+   * - register bus, north band to the capture
+     - 290
+     - M7
+     - 59 ps unrepeated, about 180 ps with one repeater
+
+The wire figures use the kit's single RC set, which applies at every corner. They are estimates until extraction.
+
+The top's port budgets come from the requirements. They are stated at 1.0 GHz and scale with the period at base, so we hold them as shares of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - at 1.0 GHz
+     - at base
+     - kept inside at base
+   * - west ``smp_*`` in
+     - 40%
+     - 400 ps
+     - 416.7 ps
+     - 625.0 ps
+   * - north ``stim_in`` in
+     - 45%
+     - 450 ps
+     - 468.8 ps
+     - 572.9 ps
+   * - south ``stim_out`` out
+     - 45%
+     - 450 ps
+     - 468.8 ps
+     - 572.9 ps
+   * - north ``s_axi_*`` in and out
+     - 45% of ``aclk``
+     - 900 ps
+     - 937.5 ps
+     - 1145.8 ps
+   * - east ``tb_*`` out
+     - 50%
+     - 500 ps
+     - 520.8 ps
+     - 520.8 ps
+   * - east ``xtrig_in`` in
+     - 55%
+     - 550 ps
+     - 572.9 ps
+     - 468.8 ps
+   * - every port in ``shift``
+     - 40% of 5 ns
+     - 2000 ps
+     - 2000 ps
+     - 3000 ps
+   * - any other timed port in ``func``
+     - 50%
+     - 500 ps
+     - 520.8 ps
+     - 520.8 ps
+
+Minimum input and output delays are 0, so the outside gives no hold credit. Drivers are ``BUFx2_ASAP7_75t_R`` on data and ``BUFx4_ASAP7_75t_R`` on clocks, with a load of 10 fF. The longest inside path at a pin is the capture's copy of converter 0 (about 180 ps), well inside 625 ps.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Partitions have M1 and M2 rails and M4 and M5 straps, with their supply pins on M5. The top has an M8/M9 mesh with via stacks down to the partitions' M5 pins, and M5/M6 straps over its own rows.
+- The mesh is fed at the chip's bump pitch, no coarser than 50 um. That gives about 5 x 9 feed points per net on the die. The top's sign-off configuration lists the feed points.
+- The static drop limit is 2.5% per rail. A cell inside a partition sees the top's drop down to the partition's pins plus the partition's own drop, because the levels' drops add. We share the limit out as 0.8% inside each partition and 1.7% for the top (5.6 mV and 11.9 mV at the typical corner's 0.70 V).
+- The six ring macros draw 6 x 6 = 36 mW. Over their own area of 6 x 1,404 = 8,427 um2 that would be 4.3 W/mm2. The 10 um pin channels spread the row to 6 x 26.72 x 84 = 13,467 um2, or 2.7 W/mm2.
+- We double the M8/M9 straps over the ring row. Scaling linearly with power density from 1.3% at 1.6 W/mm2 with 50 um feeds, the reference point of finding R6 in the Pangolin-TSP design review, the spread row would see about 2.2% in the top on a plain mesh, and the doubled straps halve that to about 1.1%, inside the top's 1.7%. This is an estimate until the first IR run.
+
+Cell, Vt and timing budgets
+---------------------------
+
+- Cells. The sign-off setting of each level is twice its estimate (48,000 for the analyzer, 36,000 for the capture and 22,000 for the top's own cells). The sign-off tool lets the synthesized netlist hold 1.5 times that setting, buffers and ties aside (72,000, 54,000 and 33,000).
+- SLVT. At most 35% of cells in every partition and in the top, counted by our own script. We aim the base at 25% or less in each level, so the ECO keeps 10 points of Vt swaps in hand.
+- Timing before routing. Placed timing at SS with scan flops, clock gates, 5% OCV and the uncertainty in must be within 5% of the period before routing starts.
+- Logic depth. The RTL is pipelined for 1.0 GHz, because the ECO may only size, swap Vt and buffer. The base period is 4.2% longer than the final one, and that is the base's margin.
+
+1.0 GHz ECO
+-----------
+
+The 1.0 GHz revision serves the converter vendor's 8 GS/s grade in the next stepping. It starts from the signed-off base database of each level and changes timing only.
+
+- Logic, outlines, pins, macros and the clock tree structure stay as they are.
+- The allowed changes are sizing, Vt swaps and buffering.
+- At most 3% of the instances of each level are added or moved, about 720 in the analyzer, 540 in the capture and 330 in the top at the cell estimates. We count resized cells too and report them in the run table against base.
+- The analyzer is changed once, and that one change serves all four instances.
+- Each round is proved equivalent to the frozen netlist, and the ECO's sign-off configuration holds the same locked limits, a ``[frozen]`` table and a clock period of 1.0 ns.
+- The partitions' port budgets may be re-split between the levels. The top's pin budgets stay at their shares of the period.
+- The ECO is a script on the base database, so the base's RTL and scripts stay as they are and still rebuild it.
+
+Figures waiting for runs
+------------------------
+
+No run has measured the figures below yet. They are the plan's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan value
+     - replaced by
+   * - cells per level
+     - 24,000, 18,000, 11,000
+     - first synthesis counts
+   * - flops per partition, average cell area
+     - 4,000 and 3,500, 0.125 um2
+     - first synthesis
+   * - partition outlines
+     - 92 x 114 um and 188 x 125 um
+     - utilization check on the first routed partitions
+   * - boundary and stimulus wire delays
+     - 85 to 180 ps with drivers
+     - extracted timing
+   * - macro timing
+     - 240 ps access with derate
+     - stays an estimate, since the macros have only a typical view
+   * - top drop over the ring row
+     - about 1.1%
+     - first IR run at the top and the capture
+   * - chain lengths
+     - about 1,000 flops
+     - the stitching step
+   * - block power
+     - 64 mW in macros, logic not yet known
+     - power from the workload run
