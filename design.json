@@ -1,26 +1,86 @@
 {
   "top": "pangolin",
-  "files": ["rtl/pangolin_pkg.sv", "rtl/common/*.sv", "rtl/analyzer/*.sv", "rtl/capture/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/pangolin_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/analyzer/*.sv",
+    "rtl/capture/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.04167, "target_ns": 1.04167},
-    {"port": "aclk", "period_ns": 2.08333, "target_ns": 2.08333}
+    {
+      "port": "clk",
+      "period_ns": 1.04167,
+      "target_ns": 1.04167
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.08333,
+      "target_ns": 2.08333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pangolin_tb",
-    "files": ["tb/*.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=analyzer_math", "+test=coef_reload", "+test=events", "+test=sequencer", "+test=log", "+test=ring", "+test=axi", "+test=reset_core +seed=1", "+test=reset_axi +seed=2", "+test=reset_both +seed=3"]
+    "plusargs": [
+      "+test=workload",
+      "+test=analyzer_math",
+      "+test=coef_reload",
+      "+test=events",
+      "+test=sequencer",
+      "+test=log",
+      "+test=ring",
+      "+test=axi",
+      "+test=reset_core +seed=1",
+      "+test=reset_axi +seed=2",
+      "+test=reset_both +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pangolin_model.py",
-  "macros": ["analyzer", "capture", "fakeram7_64x256", "fakeregfile_64x64", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "analyzer",
+    "capture",
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pangolin/config.mk", "sdc": ["constraints/pangolin_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pangolin/config.mk",
+    "sdc": [
+      "constraints/pangolin_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

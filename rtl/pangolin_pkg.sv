@@ -1,7 +1,7 @@
 // Design-wide constants of Pangolin-TSP.
 package pangolin_pkg;
 
-  localparam int LIMIT_PAIRS = 4;   // set after trial synthesis, 2 to 8
+  localparam int LIMIT_PAIRS = 2;   // set after trial synthesis, 2 to 8
 
   localparam int CONVERTERS = 4;
   localparam int PHASES = 8;
