@@ -34,17 +34,17 @@
     "seconds": 40,
     "instance": "dut.u_analyzer_0",
     "plusargs": [
-      "+test=workload",
-      "+test=analyzer_math",
-      "+test=coef_reload",
-      "+test=events",
-      "+test=sequencer",
-      "+test=log",
-      "+test=ring",
-      "+test=axi",
-      "+test=reset_core +seed=1",
-      "+test=reset_axi +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=workload +seed=1",
+      "+test=analyzer_math +seed=2",
+      "+test=coef_reload +seed=3",
+      "+test=events +seed=4",
+      "+test=sequencer +seed=5",
+      "+test=log +seed=6",
+      "+test=ring +seed=7",
+      "+test=axi +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_axi +seed=10",
+      "+test=reset_both +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
