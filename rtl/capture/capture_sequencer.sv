@@ -31,6 +31,7 @@ module capture_sequencer (
   logic              hit;
   logic              reached;
   logic              complete;
+  logic              sequence_done;
   logic              fire;
   logic              rewind;
 
@@ -78,8 +79,11 @@ module capture_sequencer (
 
   assign reached = ~below_match[stage];
   assign complete = hit & reached;
-  assign fire = ((complete & (stage >= last_stage)) | force_trigger) & ~holdoff_active;
-  assign rewind = fire | sequence_restart | ~sequence_enable;
+  assign sequence_done = complete & (stage >= last_stage);
+
+  // A forced trigger leaves the stage and its count as they are.
+  assign fire = (sequence_done | force_trigger) & ~holdoff_active;
+  assign rewind = sequence_done | sequence_restart | ~sequence_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
