@@ -18,7 +18,7 @@ module pangolin_tb;
   int period_ps = 1042;
   int cyc = 0;
   bit clock_ready = 0;
-  bit [4:0] fork_done;   // one per parallel section, in place of fork-join
+  bit [5:0] fork_done;   // one per parallel section, in place of fork-join
 
   // The strobe rises 10 ps before each clk rise. Inputs change and AXI outputs are read there, so a
   // zero-delay netlist sees them settled at the edge.
@@ -164,7 +164,7 @@ module pangolin_tb;
     end
 
   // SAMPLE DRIVER
-  typedef enum int {GEN_IDLE, GEN_TONE, GEN_RANDOM, GEN_STREAM} gen_mode_t;
+  typedef enum int {GEN_IDLE, GEN_TONE, GEN_RANDOM, GEN_STREAM, GEN_EXTREMES} gen_mode_t;
 
   gen_mode_t   gen_mode = GEN_IDLE;
   int          gap_permille [4];
@@ -190,6 +190,23 @@ module pangolin_tb;
   logic [7:0]  edit_ovr [4];
   bit          edit_xtrig_on = 0;
   bit          edit_xtrig_value = 0;
+
+  // Extremes plan per converter and window, with the background bounds and the samples placed
+  // against one comparator of the min and max tree
+  localparam int EXT_WINDOWS = 72;
+
+  int          ext_base = 0;
+  int          ext_len = 384;
+  int          ext_min [4][EXT_WINDOWS];
+  int          ext_max [4][EXT_WINDOWS];
+  int          ext_lo_until [4][EXT_WINDOWS];
+  int          ext_lo [4][EXT_WINDOWS];
+  int          ext_hi_until [4][EXT_WINDOWS];
+  int          ext_hi [4][EXT_WINDOWS];
+  int          ext_count [4][EXT_WINDOWS];
+  int          ext_cycle [4][EXT_WINDOWS][12];
+  int          ext_phase [4][EXT_WINDOWS][12];
+  int          ext_code [4][EXT_WINDOWS][12];
 
   logic [423:0] hist [HIST];           // {3'b0, xtrig_in, smp_valid, smp_ovr, smp_data} per cycle
   logic [511:0] stim_hist [8];
@@ -227,6 +244,28 @@ module pangolin_tb;
       GEN_STREAM: begin
         if (t >= stream_base && t < stream_base + stream_q.size())
           pins = stream_q[t - stream_base];
+      end
+      GEN_EXTREMES: begin
+        int j;
+        int n;
+        j = (t - ext_base) / ext_len;
+        n = (t - ext_base) % ext_len;
+        for (int c = 0; c < 4; c++) begin
+          pins[416 + c] = 1'b1;
+          for (int p = 0; p < 8; p++)
+            pins[96 * c + 12 * p +: 12] = 12'd2048;
+          if (t >= ext_base && j < EXT_WINDOWS) begin
+            int low;
+            int high;
+            low = (n < ext_lo_until[c][j]) ? ext_lo[c][j] : ext_min[c][j] + 1;
+            high = (n < ext_hi_until[c][j]) ? ext_hi[c][j] : ext_max[c][j] - 1;
+            for (int p = 0; p < 8; p++)
+              pins[96 * c + 12 * p +: 12] = 12'(rand_range(low, high));
+            for (int e = 0; e < ext_count[c][j]; e++)
+              if (ext_cycle[c][j][e] == n)
+                pins[96 * c + 12 * ext_phase[c][j][e] +: 12] = 12'(ext_code[c][j][e]);
+          end
+        end
       end
       GEN_TONE, GEN_RANDOM: begin
         for (int c = 0; c < 4; c++) begin
@@ -360,6 +399,7 @@ module pangolin_tb;
   logic [15:0] coef_m [4][1024];
   bit          coef_ok [4][64];
   int          stage_row [4];
+  bit          coef_pending [4];   // a row-completing write is between its start and its response
   logic [7:0]  stage_words [4];
   logic [31:0] stage_data [4][8];
 
@@ -488,6 +528,7 @@ module pangolin_tb;
       model_reset_windows(c);
       stage_row[c] = -1;
       stage_words[c] = '0;
+      coef_pending[c] = 0;
       m_tone_mag[c] = '0;
       m_tone_mag_ok[c] = 1;
       vcount[c] = 0;
@@ -591,8 +632,11 @@ module pangolin_tb;
     if (!w_active[c])
       return;
     n = w_count[c];
-    if (n == 0)
+    if (n == 0) begin
       w_first[c] = t;
+      if (coef_pending[c])
+        w_iq_ok[c] = 0;
+    end
     for (int p = 0; p < 8; p++) begin
       int v;
       int s;
@@ -843,8 +887,17 @@ module pangolin_tb;
     int offset;
     region = int'(addr[15:12]);
     offset = int'({addr[11:2], 2'b00});
-    if (region >= 1 && region <= 4 && offset >= 16'h800)
-      coef_touch(region - 1);
+    // Only a write that completes a row can change the correlator's coefficients.
+    if (region >= 1 && region <= 4 && offset >= 16'h800) begin
+      int c;
+      int word;
+      c = region - 1;
+      word = (offset - 16'h800) / 4;
+      if (word / 8 == stage_row[c] && (stage_words[c] | (8'h01 << (word % 8))) == 8'hFF) begin
+        coef_touch(c);
+        coef_pending[c] = 1;
+      end
+    end
     if (region == 5 && offset == C_CMD && data[0]) begin
       ring_armed = 1;
       ring_stopped = 0;
@@ -912,6 +965,7 @@ module pangolin_tb;
           stage_row[c] = -1;
           stage_words[c] = '0;
           coef_touch(c);
+          coef_pending[c] = 0;
         end
       end
     end else if (region == 5) begin
@@ -1016,6 +1070,7 @@ module pangolin_tb;
   logic [3:0]  evt_seen [HIST];
   bit          irq_seen [HIST];
   int          core_reset_cycles = 0;
+  bit          reset_quiet = 0;   // from a core reset until the model restarts
   int          stim_checked_from = 4;
   bit          stim_delay_ok [1:4];
   int          trig_total = 0;
@@ -1045,13 +1100,19 @@ module pangolin_tb;
           stim_delay_ok[d] = 0;
     end
 
-    // East outputs in core reset
+    // East outputs in and after a core reset
+    // The reset reaches the east registers within four cycles of the pin. Every register that enables
+    // these outputs resets to 0, so they must stay low until the model restarts after the reset.
     if (!rst_n)
       core_reset_cycles++;
     else
       core_reset_cycles = 0;
-    if (core_reset_cycles >= 10)
-      check(!tb_trig && tb_evt == 4'h0 && !tb_irq, "east outputs not low while the core is in reset");
+    if (core_reset_cycles >= 5)
+      reset_quiet = 1;
+    if (reset_quiet)
+      check(!tb_trig && tb_evt == 4'h0 && !tb_irq,
+            $sformatf("east outputs not low in or after a core reset (tb_trig %b, tb_evt %b, tb_irq %b, %0s)",
+                      tb_trig, tb_evt, tb_irq, rst_n ? "released" : "in reset"));
 
     // Event outputs against the model
     if (evt_known[t & HMASK] && m_sync) begin
@@ -1250,6 +1311,7 @@ module pangolin_tb;
   task automatic settle_after_core_reset();
     gen_mode = GEN_IDLE;
     wait_cycles(24);
+    reset_quiet = 0;
     model_reset_core();
     m_sync = 1;
   endtask
@@ -1988,6 +2050,199 @@ module pangolin_tb;
     end
   endtask
 
+  // MIN AND MAX TREE
+  // Each test puts the window's extreme a and a runner-up that differs from it in bit b alone into
+  // the two inputs of one comparator, so that inverting that bit of either input picks the wrong one.
+  // Level 1 compares pairs of phases, level 2 pairs of pairs, level 3 the two halves and level 4 the
+  // running extreme against a later cycle. A first-level comparator serves the minimum and the maximum.
+  function automatic void extremes_test(bit maximum, int i, output int level, output int index, output int b);
+    int order;
+    order = maximum ? EXT_WINDOWS - 1 - i : i;
+    if (order < 24) begin
+      int k;
+      level = 1;
+      k = 0;
+      for (int pair = 0; pair < 4; pair++)
+        for (int bit_index = 0; bit_index < 12; bit_index++)
+          if ((pair + bit_index) % 2 == int'(maximum)) begin
+            if (k == order) begin
+              index = pair;
+              b = bit_index;
+            end
+            k++;
+          end
+    end else if (order < 48) begin
+      level = 2;
+      index = (order - 24) / 12;
+      b = (order - 24) % 12;
+    end else if (order < 60) begin
+      level = 3;
+      index = 0;
+      b = order - 48;
+    end else begin
+      level = 4;
+      index = 0;
+      b = order - 60;
+    end
+  endfunction
+
+  function automatic void extremes_place(int c, int j, int n, int phase, int code);
+    int e;
+    e = ext_count[c][j];
+    ext_cycle[c][j][e] = n;
+    ext_phase[c][j][e] = phase;
+    ext_code[c][j][e] = code;
+    ext_count[c][j] = e + 1;
+  endfunction
+
+  // The runner-up of a minimum test is a | 2^b, of a maximum test a & ~2^b. Samples beside the
+  // runner-up that must lose to it lie between the runner-up and the other extreme.
+  function automatic void extremes_side(int c, int j, bit maximum, int level, int index, int n, int a, int runner_up);
+    int other;
+    int phase_a;
+    int phase_b;
+    other = maximum ? ext_min[c][j] : ext_max[c][j];
+    case (level)
+      1: begin
+        phase_a = maximum ? 2 * index + 1 : 2 * index;
+        phase_b = maximum ? 2 * index : 2 * index + 1;
+      end
+      2: begin
+        int partner;
+        phase_a = 4 * index + rand_range(0, 1);
+        phase_b = 4 * index + 2 + rand_range(0, 1);
+        partner = phase_b ^ 1;
+        extremes_place(c, j, n, partner, maximum ? rand_range(other + 1, runner_up - 1) : rand_range(runner_up + 1, other - 1));
+      end
+      default: begin
+        phase_a = rand_range(0, 3);
+        phase_b = rand_range(4, 7);
+        for (int p = 4; p < 8; p++)
+          if (p != phase_b)
+            extremes_place(c, j, n, p, maximum ? rand_range(other + 1, runner_up - 1) : rand_range(runner_up + 1, other - 1));
+      end
+    endcase
+    extremes_place(c, j, n, phase_a, a);
+    extremes_place(c, j, n, phase_b, runner_up);
+  endfunction
+
+  function automatic void plan_extremes(int c, int j);
+    int i;
+    int level [2];
+    int index [2];
+    int b [2];
+    int runner_up [2];
+    i = (j + 18 * c) % EXT_WINDOWS;
+    extremes_test(0, i, level[0], index[0], b[0]);
+    extremes_test(1, i, level[1], index[1], b[1]);
+    ext_min[c][j] = rand_range(0, ((b[0] < 4) ? (1 << b[0]) : 16) - 1);
+    ext_max[c][j] = 4095 - rand_range(0, ((b[1] < 4) ? (1 << b[1]) : 16) - 1);
+    runner_up[0] = ext_min[c][j] + (1 << b[0]);
+    runner_up[1] = ext_max[c][j] - (1 << b[1]);
+    ext_count[c][j] = 0;
+    ext_lo_until[c][j] = 0;
+    ext_hi_until[c][j] = 0;
+    for (int m = 0; m < 2; m++) begin
+      int a;
+      a = m ? ext_max[c][j] : ext_min[c][j];
+      if (level[m] == 4) begin
+        // The runner-up leads the window until the extreme arrives.
+        extremes_place(c, j, 20, rand_range(0, 7), runner_up[m]);
+        extremes_place(c, j, 100, rand_range(0, 7), a);
+        if (m) begin
+          ext_hi_until[c][j] = 100;
+          ext_hi[c][j] = runner_up[m];
+        end else begin
+          ext_lo_until[c][j] = 100;
+          ext_lo[c][j] = runner_up[m];
+        end
+      end else begin
+        // A test of one cycle waits behind a running test, whose bound would exclude its runner-up.
+        extremes_side(c, j, m, level[m], index[m], (m || level[1] == 4) ? 200 : 60, a, runner_up[m]);
+      end
+    end
+  endfunction
+
+  task automatic run_extremes();
+    logic [31:0] seq;
+    logic [31:0] low;
+    logic [31:0] high;
+    int started;
+    gen_mode = GEN_IDLE;
+    for (int c = 0; c < 4; c++) begin
+      wr(ana_base(c) + A_WINDOW, 32'd3);
+      wr(ana_base(c) + A_CTRL, 32'h1);
+      for (int j = 0; j < EXT_WINDOWS; j++)
+        plan_extremes(c, j);
+    end
+    sync_start_idle();
+    ext_len = 384;
+    ext_base = cyc;
+    gen_mode = GEN_EXTREMES;
+    for (int j = 0; j < EXT_WINDOWS; j++) begin
+      // The set is latched some cycles after the window's last sample was at the pins.
+      for (int c = 0; c < 4; c++)
+        while (w_done[c] < j + 1)
+          @(posedge clk);
+      wait_cycles(16);
+      started = cyc;
+      for (int c = 0; c < 4; c++) begin
+        window_t expected;
+        expected = w_res[c][j & 63];
+        check(expected.minv == ext_min[c][j] - 2048 && expected.maxv == ext_max[c][j] - 2048,
+              $sformatf("extremes stimulus: converter %0d window %0d has %0d and %0d, planned %0d and %0d", c, j,
+                        expected.minv, expected.maxv, ext_min[c][j] - 2048, ext_max[c][j] - 2048));
+        snap_analyzer(c);
+        rd(ana_base(c) + A_RES_SEQ, seq);
+        rd(ana_base(c) + A_RES_MIN, low);
+        rd(ana_base(c) + A_RES_MAX, high);
+        check(seq == {1'b1, 15'd0, 16'(j)}, $sformatf("extremes: converter %0d held RES_SEQ 0x%08h, expected window %0d", c, seq, j));
+        check(low == 32'(expected.minv) && high == 32'(expected.maxv),
+              $sformatf("extremes: converter %0d window %0d RES_MIN %0d RES_MAX %0d, expected %0d and %0d", c, j,
+                        $signed(low), $signed(high), expected.minv, expected.maxv));
+      end
+      if (j == 0)
+        $display("NOTE extremes: results of four converters read in %0d cycles of a %0d-cycle window", cyc - started, ext_len);
+    end
+    gen_mode = GEN_IDLE;
+  endtask
+
+  // Long windows restarted by sync_start with their counters past 256 valid cycles
+  task automatic run_window_restart();
+    int window;
+    bit iq_checked;
+    gen_mode = GEN_IDLE;
+    fullscale = '{0, 0, 0, 0};
+    gap_permille = '{0, 0, 0, 0};
+    random_span = 2048;
+    for (int c = 0; c < 4; c++) begin
+      wr(ana_base(c) + A_WINDOW, 32'(3 + c));
+      wr(ana_base(c) + A_CTRL, 32'h1);
+    end
+    sync_start_idle();
+    gen_mode = GEN_RANDOM;
+    wait_cycles(rand_range(280, 360));
+    gen_mode = GEN_IDLE;
+    for (int c = 0; c < 4; c++)
+      check(w_done[c] == 0 && w_count[c] >= 256 && w_count[c] < 384,
+            $sformatf("window restart: converter %0d at %0d valid cycles with %0d windows done", c, w_count[c], w_done[c]));
+    gen_mode = GEN_RANDOM;
+    sync_start_idle();
+    for (int c = 0; c < 4; c++) begin
+      wr(ana_base(c) + A_CMD, 32'h1);
+      rd_check(ana_base(c) + A_RES_SEQ, 32'h0, "snap after sync_start and before the first window end");
+    end
+    for (int c = 0; c < 4; c++) begin
+      while (w_done[c] < 1)
+        @(posedge clk);
+      wait_cycles(16);
+      check(w_res[c][0].valid_cycles == 128 * (3 + c), "window restart: model window length");
+      snap_and_check(c, "restarted window", window, iq_checked);
+      check(window == 0, $sformatf("restarted window: converter %0d held window %0d, expected 0", c, window));
+    end
+    gen_mode = GEN_IDLE;
+  endtask
+
   // ANALYZER ARITHMETIC
   task automatic run_analyzer_math();
     int window;
@@ -2102,6 +2357,9 @@ module pangolin_tb;
     gen_mode = GEN_IDLE;
     wait_cycles(40);
     check_log("tone flags", 4);
+
+    run_window_restart();
+    run_extremes();
   endtask
 
   // COEFFICIENT RELOAD
@@ -2116,7 +2374,8 @@ module pangolin_tb;
     bring_up();
     c = rand_range(0, 3);
     $display("NOTE coefficient reload on converter %0d", c);
-    load_coef_table(c, 1, 0);
+    for (int k = 0; k < 4; k++)
+      load_coef_table(k, 1, 0);
     for (int n = 0; n < 16; n++) begin
       int word;
       word = rand_range(0, 511);
@@ -2200,6 +2459,62 @@ module pangolin_tb;
         checked_after++;
     end
     check(checked_after == 2, "no window after the reload had its I/Q checked");
+
+    // Partial rows on every converter, odd rows then even rows, never reach the correlator, so the
+    // windows that run while the staging register holds them use the table alone.
+    for (int parity = 1; parity >= 0; parity--) begin
+      int partial_end [4];
+      for (int k = 0; k < 4; k++) begin
+        int row;
+        int first;
+        row = 2 * rand_range(0, 31) + parity;
+        first = rand_range(0, 3);
+        for (int n = 0; n < 5; n++)
+          wr(ana_base(k) + A_COEF + 16'(4 * (8 * row + (first + n) % 8)), rand32());
+        partial_end[k] = cyc;
+        check(!coef_pending[k] && stage_words[k] != 8'h00, "partial rows: model staging state");
+      end
+      for (int k = 0; k < 4; k++) begin
+        int tries;
+        tries = 0;
+        do begin
+          wait_window_end(k, 1);
+          wait_cycles(16);
+          snap_and_check(k, parity ? "odd partial row" : "even partial row", window, iq_checked);
+          tries++;
+        end while (w_res[k][window & 63].first_cycle <= partial_end[k] && tries < 3);
+        check(iq_checked && w_res[k][window & 63].first_cycle > partial_end[k],
+              $sformatf("converter %0d: window %0d during a partial row had no I/Q check (checked %0d, first cycle %0d, partial row written by %0d)",
+                        k, window, iq_checked, w_res[k][window & 63].first_cycle, partial_end[k]));
+      end
+    end
+
+    // Rows 0 and 1 completed close before a window start on every converter
+    for (int n = 0; n < 8; n++) begin
+      int k;
+      int row;
+      int lead;
+      int response;
+      k = n % 4;
+      row = (n / 4) % 2;
+      for (int w = 0; w < 7; w++)
+        wr(ana_base(k) + A_COEF + 16'(4 * (8 * row + w)), rand32());
+      lead = u_axi.last_latency * 2 + rand_range(4, 16);
+      while (w_len[k] - w_count[k] != lead)
+        @(posedge clk);
+      wr(ana_base(k) + A_COEF + 16'(4 * (8 * row + 7)), rand32());
+      response = cyc;
+      for (int tries = 0; tries < 3; tries++) begin
+        wait_window_end(k, 1);
+        wait_cycles(16);
+        snap_and_check(k, "row completed before a window start", window, iq_checked);
+        if (w_res[k][window & 63].first_cycle > response)
+          break;
+      end
+      check(iq_checked && w_res[k][window & 63].first_cycle > response,
+            $sformatf("converter %0d: window %0d after row %0d was completed had no I/Q check (checked %0d, first cycle %0d, response %0d, lead %0d)",
+                      k, window, row, iq_checked, w_res[k][window & 63].first_cycle, response, lead));
+    end
   endtask
 
   function automatic logic [31:0] analyzer_status(int c);
@@ -2874,6 +3189,43 @@ module pangolin_tb;
     check_readout(0, rows_written, "second capture, trigger row");
     check_readout(1, rows_written, "second capture, row after the trigger row");
     check_readout(-6, rows_written, "second capture, earlier row");
+
+    // Arming an armed ring restarts it exactly as arming a stopped one, so the same distance from the
+    // arm write to an xtrig_in trigger gives the same rows written and trigger row.
+    begin
+      int rows [2];
+      logic [31:0] trigger_rows [2];
+      set_stage(0, '0, 1, 1);
+      wr(CAP_BASE + C_POST_ROWS, 32'd0);
+      for (int round = 0; round < 2; round++) begin
+        int accepted;
+        check(!(ring_armed && !ring_stopped), "ring still armed before the re-arm check");
+        if (round == 1) begin
+          wr(CAP_BASE + C_CMD, CMD_ARM);
+          wait_cycles(rand_range(20, 60));
+          rd_check(CAP_BASE + C_STATUS, 32'h1, "armed before arming again", 32'h7);
+        end
+        wr(CAP_BASE + C_CMD, CMD_ARM);
+        accepted = u_axi.last_accept_cycle;
+        wait_until(accepted + 150);
+        xtrig_pulse(1, at);
+        wait_cycles(40);
+        check(ring_stopped && ring_t9 == at + 5, $sformatf("re-arm round %0d: xtrig_in trigger not seen by the model", round));
+        wr(CAP_BASE + C_CMD, CMD_SNAP);
+        rd(CAP_BASE + C_ROWS_WRITTEN, data);
+        rows[round] = int'(data[9:0]);
+        rd(CAP_BASE + C_TRIG_ROW, trigger_rows[round]);
+        check(rows[round] >= ring_last - ring_arm_hi + 1 && rows[round] <= ring_last - ring_arm_lo + 1,
+              $sformatf("re-arm round %0d: ROWS_WRITTEN %0d, the model allows %0d to %0d", round, rows[round],
+                        ring_last - ring_arm_hi + 1, ring_last - ring_arm_lo + 1));
+        check_readout(0, rows[round], "re-arm, trigger row");
+        check_readout(1 - rows[round], rows[round], "re-arm, first row written");
+        check_readout(-rows[round], rows[round], "re-arm, row before the first written");
+      end
+      check(rows[1] == rows[0] && trigger_rows[1] == trigger_rows[0],
+            $sformatf("arming an armed ring gave ROWS_WRITTEN %0d and TRIG_ROW %0d, arming a stopped one %0d and %0d",
+                      rows[1], trigger_rows[1], rows[0], trigger_rows[0]));
+    end
   endtask
 
   // AXI
@@ -2887,6 +3239,39 @@ module pangolin_tb;
     wr_raw(addr, rand32(), 4'hF, resp);
     check(resp == (read_only ? OKAY : {2'b00, expected}),
           $sformatf("%s: write to 0x%04h responded %0d, expected %0d", what, addr, resp, read_only ? OKAY : expected));
+  endtask
+
+  // Analyzer word below the table against its reset value, with MAP contents unknown after power-up
+  task automatic check_analyzer_word(int c, logic [15:0] offset);
+    logic [31:0] data;
+    logic [3:0] resp;
+    logic [1:0] expected;
+    logic [31:0] value;
+    bit known;
+    expected = SLVERR;
+    value = '0;
+    known = 1;
+    if (offset < 16'h01C) begin
+      expected = OKAY;
+      if (offset == A_ID)
+        value = 32'h414E_0000 | 32'(LP);
+      else if (offset == A_WINDOW)
+        value = 32'h1;
+      else if (offset == A_GLITCH_THR)
+        value = 32'h1FFF;
+    end else if (offset >= A_LIMIT && offset < A_LIMIT + 16'(4 * LP)) begin
+      expected = OKAY;
+      value = 32'h0FFF_0000;
+    end else if (offset >= A_RES_SEQ && offset <= A_RES_Q + 16'd4) begin
+      expected = OKAY;
+    end else if (offset >= A_MAP && offset < 16'h600) begin
+      expected = OKAY;
+      known = 0;
+    end
+    rd_resp(ana_base(c) + offset, data, resp);
+    check(resp == {2'b00, expected} && (!known || data == value),
+          $sformatf("analyzer %0d offset 0x%03h read %0d/0x%08h, expected %0d/0x%08h", c, offset, resp, data, expected,
+                    known ? value : data));
   endtask
 
   task automatic run_axi();
@@ -2925,6 +3310,13 @@ module pangolin_tb;
       check_refused(ana_base(c) + 16'h3FC, SLVERR, "analyzer unmapped");
       check_refused(ana_base(c) + 16'h600, SLVERR, "analyzer unmapped");
       check_refused(ana_base(c) + 16'h7FC, SLVERR, "analyzer unmapped");
+    end
+    // Every word of the register page and words spread over the pages above it, on every analyzer
+    for (int c = 0; c < 4; c++) begin
+      for (int word = 0; word < 64; word++)
+        check_analyzer_word(c, 16'(4 * word));
+      for (int n = 0; n < 16; n++)
+        check_analyzer_word(c, 16'(4 * rand_range(64, 511)));
     end
     check_refused(CAP_BASE + 16'h004, SLVERR, "capture unmapped");
     check_refused(CAP_BASE + 16'h024, SLVERR, "capture unmapped");
@@ -3210,6 +3602,51 @@ module pangolin_tb;
     cut_resp = in_flight_resp;
   endtask
 
+  // A write held through a core reset is accepted only after the reset, and a write presented in the
+  // first aclk cycle after a reset is served normally.
+  task automatic write_across_reset(bit core, bit axi);
+    logic [31:0] value;
+    logic [3:0] resp;
+    int released;
+    if (core && !axi) begin
+      value = rand32();
+      u_axi.drive_point();
+      rst_n = 1'b0;
+      m_sync = 0;
+      m_up = 0;
+      wait_cycles(6);
+      fork_done[5] = 1'b0;
+      fork
+        begin
+          u_axi.write(TOP_BASE + TOP_SCRATCH, value, 4'hF, resp);
+          fork_done[5] = 1'b1;
+        end
+      join_none
+      wait_cycles(10);
+      u_axi.drive_point();
+      rst_n = 1'b1;
+      released = cyc;
+      wait (fork_done[5]);
+      check(resp == OKAY, $sformatf("write held through a core reset responded %0d", resp));
+      check(u_axi.last_accept_cycle > released,
+            $sformatf("write accepted in cycle %0d, before the core reset ended in cycle %0d", u_axi.last_accept_cycle, released));
+      settle_after_core_reset();
+      rd_check(TOP_BASE + TOP_SCRATCH, value, "SCRATCH written by a write held through a core reset");
+    end
+    value = rand32();
+    if (core && axi)
+      reset_both(16);
+    else if (core)
+      reset_core(16, 1, 1);
+    else
+      reset_axi(8, 1);
+    u_axi.write(TOP_BASE + TOP_SCRATCH, value, 4'hF, resp, 1);
+    check(resp == OKAY, $sformatf("write presented in the first aclk cycle after the reset responded %0d", resp));
+    if (core)
+      settle_after_core_reset();
+    rd_check(TOP_BASE + TOP_SCRATCH, value, "SCRATCH written in the first aclk cycle after the reset");
+  endtask
+
   task automatic run_reset_core();
     logic [3:0] cut_resp;
     random_start_state();
@@ -3219,6 +3656,7 @@ module pangolin_tb;
     settle_after_core_reset();
     check_reset_values("core reset");
     check_memories_kept("core reset");
+    write_across_reset(1, 0);
     sweep_core_reset(0, TOP_BASE + TOP_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     sweep_core_reset(0, ana_base(1) + A_GLITCH_THR, 32'h1FFF, 32'h1FFF);
   endtask
@@ -3230,6 +3668,7 @@ module pangolin_tb;
     check(cut_resp == LOST || cut_resp == OKAY, $sformatf("read cut by the AXI reset gave %0d", cut_resp));
     check(m_sync, "model lost step through an AXI reset");
     check_config_kept("AXI reset");
+    write_across_reset(0, 1);
     sweep_axi_reset(TOP_BASE + TOP_SCRATCH);
     sweep_axi_reset(CAP_BASE + C_TS_PRESET);
     check(m_sync && trig_compared > 0, "tb_trig was not compared through the AXI resets");
@@ -3244,6 +3683,7 @@ module pangolin_tb;
     settle_after_core_reset();
     check_reset_values("both resets");
     check_memories_kept("both resets");
+    write_across_reset(1, 1);
     sweep_core_reset(1, TOP_BASE + TOP_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     sweep_core_reset(1, CAP_BASE + C_TS_PRESET, 32'h0, 32'hFFFF_FFFF);
   endtask

@@ -211,6 +211,7 @@ module analyzer
   logic        coef_half;
   logic        accumulate;
   logic        restart;
+  logic        discard;
   logic        latch;
   logic        prefetch_read;
   logic [5:0]  prefetch_row;
@@ -230,6 +231,7 @@ module analyzer
     .coef_half     (coef_half),
     .accumulate    (accumulate),
     .restart       (restart),
+    .discard       (discard),
     .latch         (latch),
     .prefetch_read (prefetch_read),
     .prefetch_row  (prefetch_row),
@@ -308,6 +310,7 @@ module analyzer
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .latch        (latch),
+    .discard      (discard),
     .snap         (snap),
     .window_number(close_number),
     .sum_total    (sum_total),

@@ -12,6 +12,7 @@ module window_control (
   output logic        coef_half,       // A2
   output logic        accumulate,      // A6
   output logic        restart,         // A6
+  output logic        discard,         // A7
   output logic        latch,           // A7
   output logic        prefetch_read,
   output logic [5:0]  prefetch_row,
@@ -92,6 +93,7 @@ module window_control (
   logic [6:1] sample_tag;
   logic [6:1] first_tag;
   logic [7:1] last_tag;
+  logic [7:1] start_tag;
   logic [2:1] slot_tag;
   logic [2:1] half_tag;
 
@@ -100,10 +102,12 @@ module window_control (
       sample_tag <= '0;
       first_tag <= '0;
       last_tag <= '0;
+      start_tag <= '0;
     end else begin
       sample_tag <= {sample_tag[5:1], counting};
       first_tag <= {first_tag[5:1], first};
       last_tag <= {last_tag[6:1], last};
+      start_tag <= {start_tag[6:1], sync_start};
     end
   end
 
@@ -117,6 +121,10 @@ module window_control (
   assign accumulate = sample_tag[6];
   assign restart = first_tag[6];
   assign latch = last_tag[7];
+
+  // A start clears the latest result set in step with the latch, so a window
+  // that closed before the start is still dropped.
+  assign discard = start_tag[7];
 
   // COEFFICIENT PREFETCH
   // A start fetches rows 0 and 1 in two cycles, and the last use of row r fetches row r + 2 into its slot.

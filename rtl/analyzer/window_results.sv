@@ -4,6 +4,7 @@ module window_results (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        latch,          // A7
+  input  logic        discard,        // A7
   input  logic        snap,
   input  logic [15:0] window_number,
   input  logic [47:0] sum_total,
@@ -35,6 +36,8 @@ module window_results (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      latched_valid <= 1'b0;
+    end else if (discard) begin
       latched_valid <= 1'b0;
     end else if (latch) begin
       latched_valid <= 1'b1;
