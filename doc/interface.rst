@@ -559,7 +559,7 @@ Trigger sequencer. With ``SEQ_CTRL[0]`` set, stage ``k`` counts the event cycles
 
 Tone magnitude check. When ``tone_valid[c]`` arrives, the magnitude ``tone_i^2 + tone_q^2`` of converter ``c`` (48 bits) is computed by one shared pair of squarers, serving the converters in turn, 0 first. Its bits [47:16] go to ``TONE_MAG[c]``, and the tone flag of ``c`` is high for one cycle when they are below ``TONE_LO[c]`` or above ``TONE_HI[c]``. With ``tone_valid`` at the analyzers' outputs in cycle 12 as above, the flag of converter ``c`` is judged in cycle ``18 + c``, which is its event cycle.
 
-Ring. ``CMD.arm`` clears the rows-written count, the trigger row and the gap records, and starts the ring: from the next cycle, while armed, every cycle writes one 384-bit row of the samples in the capture's input register, laid out as ``smp_data``, whatever ``smp_valid`` is. Ring row ``r`` (0 to 511) is in bank ``r[8]`` at address ``r[7:0]``. The first trigger while armed is recorded: the trigger row holds the samples that were at the west pins four cycles before ``tb_trig`` is high at its pin. The sample that caused a sequencer trigger is therefore in row ``TRIG_ROW - 5`` (mod 512). After the trigger row, ``POST_ROWS`` more rows are written and the ring stops, with ``STATUS[0]`` low and ``STATUS[2]`` high. ``CMD.disarm`` stops it at once and leaves ``STATUS[2]`` low. A trigger that fires before 512 rows have been written is recorded all the same; the rows before the first row written since arming are then not readable.
+Ring. ``CMD.arm`` clears the rows-written count, the trigger row and the gap records, and starts the ring: from the next cycle, while armed, every cycle writes one 384-bit row of the samples in the capture's input register, laid out as ``smp_data``, whatever ``smp_valid`` is. Ring row ``r`` (0 to 511) is in bank ``r[8]`` at address ``r[7:0]``. The first trigger while armed is recorded: the trigger row holds the samples that were at the west pins four cycles before ``tb_trig`` is high at its pin. The sample that caused a sequencer trigger is therefore in row ``TRIG_ROW - 5`` (mod 512). After the trigger row, ``POST_ROWS`` more rows are written and the ring stops, with ``STATUS[0]`` low and ``STATUS[2]`` high. ``CMD.disarm`` stops it at once and leaves ``STATUS[2]`` low. A ``CMD`` write with both ``arm`` and ``disarm`` arms the ring. The first row is written in the cycle after arming, so a trigger forced by the arming write itself fires ``tb_trig`` but is not recorded. A trigger that fires before 512 rows have been written is recorded all the same; the rows before the first row written since arming are then not readable.
 
 Ring readout. A row is read through the top's readout buffer by its offset ``o`` from the trigger row. Let ``a`` be the number of rows written after the trigger row and ``N`` the rows-written count. Row ``TRIG_ROW + o`` (mod 512) is readable when the ring is not armed, a trigger row is recorded, and ``0 <= a - o <= N - 1``. The capture refuses any other row, and the top then returns SLVERR. A ring read while armed is refused, since the macros are single-port and busy with writes.
 

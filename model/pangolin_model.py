@@ -507,6 +507,8 @@ class Ring:
         self.gap_last = [0] * CONVERTERS
         self.gap_after = [0] * CONVERTERS
 
+    skip_trigger = False
+
     def arm(self):
         self.armed = 1
         self.stopped = 0
@@ -517,6 +519,9 @@ class Ring:
         self.trigger_cycle = None
 
     def trigger(self, time):
+        if self.skip_trigger:
+            self.skip_trigger = False
+            return
         if self.armed and not self.trigger_recorded and self.trigger_cycle is None:
             self.trigger_cycle = time + TRIGGER_ROW_DELAY
 
@@ -632,6 +637,7 @@ class Capture:
             self.irq_status |= 1
             self.ring.trigger(time)
             self.timestamp.trigger()
+        self.ring.skip_trigger = False
 
         if self.log.step(groups, ts):
             self.irq_status |= 4
@@ -780,12 +786,15 @@ class Capture:
         return SLVERR
 
     def _command(self, data):
-        if data & 1:
-            self.ring.arm()
         if data & 2:
             self.ring.disarm()
+        if data & 1:
+            self.ring.arm()
         if data & 4:
             self.sequencer.force = 1
+            # the ring writes its first row in the cycle after arming, so a
+            # trigger forced by the arming write has no row to record
+            self.ring.skip_trigger = bool(data & 1)
         if data & 8:
             self.snap()
         if data & 16:

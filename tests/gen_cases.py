@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import pangolin_model as model
-from pangolin_model import CONVERTERS, LIMIT_PAIRS, MASK32, Line
+from pangolin_model import CONVERTERS, LIMIT_PAIRS, MASK32, Line, sat24
 
 CASES = ROOT / "tests" / "cases"
 SEED = 20261225
@@ -519,6 +519,14 @@ def events(rng):
         for word in range(128):
             case.read(analyzer(converter) + A_MAP + 4 * word)
 
+    # MAP is read-only, so writes respond OKAY and change nothing
+    chip = preview(case)
+    for converter in range(CONVERTERS):
+        words = [word for word in range(128) if chip.analyzers[converter].map.word(word)]
+        for word in (words[0], words[-1], 127 - converter):
+            case.write(analyzer(converter) + A_MAP + 4 * word, 0x5A5A0000 | word)
+            case.read(analyzer(converter) + A_MAP + 4 * word)
+
     # W1C of single bits
     case.write(analyzer(1) + A_STATUS, 0x102)
     case.read(analyzer(1) + A_STATUS)
@@ -579,6 +587,13 @@ def capture_log(rng):
 
     case.lines = merge(signals, xtrig_cycles)
 
+    # Stage 0 completes on the first xtrig_in edge, and stage 1 then needs 8,196 event cycles with
+    # over-range on converter 2, so its count passes 2^13. The tail holds that over-range.
+    tail = 8260
+    signals = tone_signals(rng, tail, lambda window, converter: 1000)
+    signals[2].ovr = [0x01] * tail
+    case.lines += merge(signals)
+
     for converter in range(CONVERTERS):
         base = analyzer(converter)
         case.pre.append((base + A_CTRL, 1))
@@ -593,7 +608,15 @@ def capture_log(rng):
     case.pre.append((C_TS_PRESET + 4, 0x7FFF))
     case.pre.append((C_TS_LOAD, 3))
     case.pre.append((C_IRQ_ENABLE, 4))
+    case.pre.append((stage_cfg(0), 1 | (1 << 16)))
+    case.pre.append((stage_mask1(1), 0x2))
+    case.pre.append((stage_cfg(1), 8196 << 16))
+    case.pre.append((C_SEQ_CTRL, 1 | (1 << 4)))
+    case.post.append((C_CMD, SNAP))
 
+    for stage in range(2):
+        case.read(stage_ts(stage))
+        case.read(stage_ts(stage) + 4)
     case.read(C_STATUS)
     case.read(C_IRQ_STATUS)
     read_log(case, model.LOG_ENTRIES)
@@ -610,6 +633,8 @@ def capture_log(rng):
 
     case.check("log full", lambda chip, start: chip.capture.log.count == model.LOG_ENTRIES)
     case.check("one entry with 14 groups", lambda chip, start: any(bin(entry >> 47).count("1") == 14 for entry in chip.capture.log.entries))
+    case.check("one trigger, late in the tail", lambda chip, start: len(chip.capture.sequencer.triggers) == 1
+               and 1800 + 8196 - 3 < chip.capture.sequencer.triggers[0] - start < 1800 + tail)
     return case
 
 
@@ -795,6 +820,51 @@ def capture_ring_early(rng):
     return case
 
 
+# Exact tone sums. Samples 0 to 255 of a window weigh 1 and 256 to 511 weigh 127 in I, and
+# samples 512 to 1023 do the same in Q, so any I and Q up to about 2^26 can be reached.
+EXACT_TABLE = [(1 if index < 256 else 127 if index < 512 else 0, 0 if index < 512 else 1 if index < 768 else 127)
+               for index in range(1024)]
+
+
+def spread(rng, total, count):
+    """count values in the signed sample range with the given sum, shuffled in pairs."""
+    base, extra = divmod(total, count)
+    values = [base + (1 if index < extra else 0) for index in range(count)]
+    for index in range(0, count - 1, 2):
+        first, second = values[index], values[index + 1]
+        up = min(2047 - first, second + 2048, 900)
+        down = min(first + 2048, 2047 - second, 900)
+        step = rng.randint(-down, up)
+        values[index] = first + step
+        values[index + 1] = second - step
+    if min(values) < -2048 or max(values) > 2047:
+        raise ValueError("tone sum out of reach")
+    return values
+
+
+def exact_window(rng, tone_i, tone_q):
+    """The 1,024 codes of one window whose I and Q sums on EXACT_TABLE are tone_i and tone_q."""
+    values = []
+    for target in (tone_i, tone_q):
+        coarse = round(target / 127)
+        values += spread(rng, target - 127 * coarse, 256) + spread(rng, coarse, 256)
+    return [value + 2048 for value in values]
+
+
+def bucket_pair(rng, field, low=0, high=0xFFFF):
+    """tone_i and tone_q with tone_i^2 + tone_q^2 in [field * 2^16 + low, field * 2^16 + high]."""
+    span = math.isqrt(field << 16)
+    for _ in range(10 ** 7):
+        value_i = rng.randint(-span, span)
+        rest = (field << 16) + high - value_i * value_i
+        if rest < 0:
+            continue
+        value_q = math.isqrt(rest)
+        if value_q * value_q >= (field << 16) + low - value_i * value_i:
+            return value_i, rng.choice((value_q, -value_q))
+    raise ValueError("no tone pair in the bucket")
+
+
 def coef_staging(rng):
     case = Case("coef_staging")
     table_a = coef_words(tone_table(8))
@@ -813,19 +883,99 @@ def coef_staging(rng):
     for word in (96, 97, 98):
         case.pre.append((base + 4 * word, table_b[word]))
 
+    # Converters 1 to 3 carry one chosen tone_i and tone_q per window on the exact table, with
+    # bounds that every window but four meets, so a magnitude that is off raises a tone flag.
+    # Converter 1 sits just below a multiple of 2^16 and converter 2 exactly on one, with
+    # TONE_LO = TONE_HI. Converter 3 has negative I and Q with 13 and more trailing zeros
+    # under a TONE_HI of 2^24.
+    windows = 24
+    cycles = 128 * windows
+    field1 = 0x0002D5B3
+    field2 = 5 * 13 * 17 * 29 * 37 * 41
+    low3, high3 = 0x100, 0x01000000
+    roots = [(a, math.isqrt(field2 - a * a)) for a in range(math.isqrt(field2) + 1)]
+    roots = [(a, b) for a, b in roots if a * a + b * b == field2]
+    rng.shuffle(roots)
+    tones = {1: [], 2: [], 3: []}
+    for window in range(windows):
+        if window == 2:
+            tones[1].append(bucket_pair(rng, field1 + 1))
+        else:
+            tones[1].append(bucket_pair(rng, field1, 0xFFE0))
+        if window == 3:
+            tones[2].append(bucket_pair(rng, field2 - 1))
+        else:
+            a, b = roots[window % len(roots)]
+            if window % 3:
+                a, b = b, a
+            tones[2].append((256 * a * rng.choice((1, -1)), 256 * b * (-1 if window % 2 else 1)))
+    multiples = [(-1, 1), (-3, 4), (-5, 2), (-127, 7), (-64, 100), (-1, -1), (-85, -42), (-2, 9), (-13, -13),
+                (-96, 3), (-1, 0), (-31, -64), (-7, -5), (-100, 1), (-4, -9), (-45, 77), (-17, 0), (-120, -1),
+                (-9, 11), (-3, -88), (-126, 60), (-1, -2)]
+    for window in range(windows):
+        if window == 1:
+            tones[3].append((100, -37))
+        elif window == 4:
+            tones[3].append((-(1 << 23) - 777, 5555))
+        else:
+            multiple_i, multiple_q = multiples[window % len(multiples)]
+            tones[3].append((8192 * multiple_i, 8192 * multiple_q if window % 4 else rng.randint(-300000, 300000)))
+
+    for converter in (1, 2, 3):
+        load_table(case, converter, coef_words(EXACT_TABLE))
+        case.pre.append((analyzer(converter) + A_CTRL, 1))
+    bounds = {1: (field1, field1), 2: (field2, field2), 3: (low3, high3)}
+    for converter, (low, high) in bounds.items():
+        case.pre.append((tone_low(converter), low))
+        case.pre.append((tone_high(converter), high))
+    tone_flags = sum(0x4 << (16 * converter) for converter in (1, 2, 3))
+    case.pre.append((stage_mask0(0), tone_flags & MASK32))
+    case.pre.append((stage_mask1(0), tone_flags >> 32))
+    case.pre.append((C_SEQ_CTRL, 1))
+    case.pre.append((C_LOG_MASK, 0x8880))
+    case.pre.append((C_EVT_OUT_MASK, 0x8880))
+    case.pre.append((C_TS_PRESET, 0x89ABCDEF))
+    case.pre.append((C_TS_PRESET + 4, 0x0123))
+    case.pre.append((C_TS_LOAD, 3))
     case.pre.append((analyzer(0) + A_CTRL, 1))
     case.pre.append((TOP + T_SYNC_START, 1))
-    signal = Signal(300)
+
+    # Converter 0 stops after 300 cycles, so its last window is the second one.
+    first = Signal(cycles, range(300, cycles), rng)
     values = [clip(2048 + round(1500 * math.cos(2 * math.pi * 8 * index / 1024 + 0.2))) for index in range(2400)]
-    signal.set_samples(values)
-    case.lines = merge([signal] + [Signal(300) for _ in range(3)])
+    first.set_samples(values)
+    signals = [first]
+    for converter in (1, 2, 3):
+        signal = Signal(cycles)
+        values = []
+        for tone_i, tone_q in tones[converter]:
+            values += exact_window(rng, tone_i, tone_q)
+        signal.set_samples(values)
+        signals.append(signal)
+    case.lines = merge(signals, {2})
     case.post.append((analyzer(0) + A_CMD, 1))
+    case.post.append((C_CMD, SNAP))
 
     for row in (5, 9, 12, 20):
         for word in range(8):
             case.read(base + 4 * (8 * row + word))
     read_results(case, 0)
+    for converter in range(CONVERTERS):
+        case.read(tone_mag(converter))
+    case.read(stage_ts(0))
+    case.read(stage_ts(0) + 4)
+    case.read(C_STATUS)
+    case.read(C_IRQ_STATUS)
+    read_log(case, 4)
+
+    def magnitudes(chip, start):
+        expected = [sat24(tone_i) ** 2 + sat24(tone_q) ** 2 for tone_i, tone_q in tones[1] + tones[2] + tones[3]]
+        return chip.capture.tone.magnitude[1:] == [expected[windows * k - 1] >> 16 for k in (1, 2, 3)]
+
     case.check("row 9 replaced", lambda chip, start: chip.analyzers[0].table.entries[16 * 9] == table_b[72] & 0xFFFF)
+    case.check("four tone flags, the last in window 4", lambda chip, start: chip.capture.log.count == 4
+               and [entry >> 47 for entry in chip.capture.log.entries[:4]] == [0x8000, 0x80, 0x800, 0x8000])
+    case.check("exact magnitudes", magnitudes)
     return case
 
 
@@ -900,6 +1050,9 @@ def registers(rng):
     for address in (TOP + T_ID, TOP + T_CONFIG, analyzer(1) + A_ID, analyzer(1) + 0x084, C_ID, C_TRIG_ROW, C_LOG_COUNT, tone_mag(2)):
         case.write(address, 0x12345678)
         case.read(address)
+    for converter in range(CONVERTERS):
+        case.write(analyzer(converter) + A_MAP + 4 * (37 * converter), 0x12345678)
+        case.write(analyzer(converter) + A_MAP + 0x1FC, 0xFFFFFFFF)
     case.write(TOP + T_SCRATCH, 0x600DF00D)
     case.read(TOP + T_SCRATCH + 3)
     case.read(TOP + T_ID + 2)
