@@ -14,6 +14,37 @@ sdc = ["constraints/analyzer_func.sdc"]
 name = "shift"
 sdc = ["constraints/analyzer_shift.sdc"]
 
+# PORT BUDGETS
+# Every partition port is registered on both sides. A port facing a top
+# register leaves half the period to the outside; the analyzer-to-capture
+# ports leave 65% outside (the top's wire across the channels and the other
+# partition's side). The derivation is in the partition SDC.
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["evt_*", "tone_*"]
+modes = ["func"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]

@@ -1,0 +1,30 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The M5 straps are the partition's supply pins, where the top's M6 straps
+# land. Horizontal M4 straps over the rails would block the rails' via stacks
+# to M5, so M4 carries only the ring's horizontal sides.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_ring -grid core -layers {M4 M5} -widths {0.12 0.12} -spacings {0.072 0.072} -core_offsets {0.084 0.084}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M4 M5}
+
+# SRAM GRIDS
+# The M5 straps cross each macro and drop onto its M4 supply bars. The rails
+# stop 6 um short of the pin edge, which keeps the pin access free of supply
+# vias. In R0 and MX the pins are on the west edge.
+define_pdn_grid -name sram_west_pins -voltage_domains CORE -macro \
+  -orient {R0 MX} -halo {6 2 2 2} -default
+add_pdn_connect -grid sram_west_pins -layers {M4 M5}
+
+define_pdn_grid -name sram_east_pins -voltage_domains CORE -macro \
+  -orient {MY R180} -halo {2 2 6 2} -default
+add_pdn_connect -grid sram_east_pins -layers {M4 M5}

@@ -1,0 +1,41 @@
+include flow/common/settings.mk
+
+export DESIGN_NAME = pangolin
+
+# PARTITION VIEWS
+# Each partition's flow writes its abstract and one timing model per corner.
+# The analyzers and the capture are black boxes in synthesis, where their
+# slow models stand in for their RTL.
+ANALYZER_VIEWS ?= build/analyzer
+CAPTURE_VIEWS ?= build/capture
+export ADDITIONAL_LEFS = $(ANALYZER_VIEWS)/analyzer.lef $(CAPTURE_VIEWS)/capture.lef
+export ADDITIONAL_LIBS = $(ANALYZER_VIEWS)/analyzer_slow.lib $(CAPTURE_VIEWS)/capture_slow.lib
+
+# SYNTHESIS
+export VERILOG_FILES = rtl/pangolin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+export SDC_FILE = flow/pangolin/flow.sdc
+
+# TIMING CORNERS
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ANALYZER_VIEWS)/analyzer_slow.lib $(CAPTURE_VIEWS)/capture_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ANALYZER_VIEWS)/analyzer_fast.lib $(CAPTURE_VIEWS)/capture_fast.lib
+
+# FLOORPLAN
+# The outline, the partitions, the pins and the stimulus flops are placed by
+# script from the partitions' abstracts.
+export PRE_FLOORPLAN_TCL = flow/pangolin/floorplan.tcl
+export IO_CONSTRAINTS = flow/pangolin/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/pangolin/macros.tcl
+export PDN_TCL = flow/pangolin/pdn.tcl
+export POST_PDN_TCL = flow/pangolin/post_pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# improve_placement moves members of a placement region out of it, so
+# detailed placement works alone here.
+export ENABLE_DPO = 0
+
+# CLOCK TREE
+export FUNC_SDC = flow/pangolin/flow.sdc
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = flow/pangolin/final_report.tcl

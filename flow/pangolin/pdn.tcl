@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 straps run the full height and stop at the partitions, whose abstracts
+# block M5. Each vertical strip of rows must hold a pair of its own. Strap
+# offsets give the centre of the first strap from the core's corner.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+
+set pair_width [expr {2 * $m5_width + $m5_spacing}]
+set strips [list \
+    [list $core_margin [expr {$column_0 - $::env(MACRO_ROWS_HALO_X)}]] \
+    [list [expr {$vc_left + $::env(MACRO_ROWS_HALO_X)}] [expr {$vc_right - $::env(MACRO_ROWS_HALO_X)}]] \
+    [list [expr {$column_1 + $analyzer_width + $::env(MACRO_ROWS_HALO_X)}] [expr {$die_width - $core_margin}]]]
+foreach strip $strips {
+    lassign $strip left right
+    set covered 0
+    for {set x [expr {$core_margin + $m5_offset - $m5_width / 2}]} {$x < $right} {set x [expr {$x + $m5_pitch}]} {
+        if {$x >= $left && $x + $pair_width <= $right} { set covered 1 }
+    }
+    if {!$covered} {
+        set offset [expr {($left + $right - $pair_width + $m5_width) / 2 - $core_margin}]
+        add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+            -offset $offset -number_of_straps 1
+    }
+}
+
+# M6 straps only cross the horizontal bands, so that M6 over the partitions
+# stays free for the samples to the east analyzers.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set bands [list \
+    [list $core_margin [expr {$capture_y - $halo_y}]] \
+    [list [expr {[lindex $channel_2 0] + $halo_y}] [expr {[lindex $channel_2 1] - $halo_y}]] \
+    [list [expr {[lindex $channel_1 0] + $halo_y}] [expr {[lindex $channel_1 1] - $halo_y}]] \
+    [list [expr {[lindex $north_band 0] + $halo_y}] [expr {$die_height - $core_margin}]]]
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
+foreach band $bands {
+    lassign $band low high
+    set count [expr {max(1, int(($high - $low - $m6_pair) / $m6_pitch) + 1)}]
+    set offset [expr {($low + $high - ($count - 1) * $m6_pitch - $m6_pair + $m6_width) / 2 - $core_margin}]
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+        -offset $offset -number_of_straps $count
+}
+
+# MESH
+# The M8/M9 mesh is fed at the bumps and dropped by via stacks to the M5
+# straps. M7 carries no strap, so it stays free for the stimulus bus. M9
+# straps alternate VDD and VSS every 25 um, under the bump columns.
+set mesh_width 1.6
+set bump_pitch 50.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
+    -pitch $bump_pitch -offset [expr {$bump_pitch / 2 - $core_margin}] -starts_with POWER
+
+# M8 straps go in VDD/VSS pairs: one pair over each band and channel, and
+# pairs at most 50 um apart over the partitions, 25 um over the ring row.
+set m8_spacing 1.0
+set m8_pair [expr {2 * $mesh_width + $m8_spacing}]
+set ring_top [lindex $ring_row 1]
+set mesh_rows [list \
+    [list 0 $capture_y 100] \
+    [list $capture_y $ring_top 25] \
+    [list $ring_top [lindex $channel_2 0] 50] \
+    [list {*}$channel_2 100] \
+    [list $row_1 [lindex $channel_1 0] 50] \
+    [list {*}$channel_1 100] \
+    [list $row_0 [lindex $north_band 0] 50] \
+    [list {*}$north_band 100]]
+foreach mesh_row $mesh_rows {
+    lassign $mesh_row low high largest
+    set count [expr {int(ceil(($high - $low) / double($largest)))}]
+    set pitch [expr {($high - $low) / $count}]
+    set offset [expr {$low + ($pitch - $m8_pair + $mesh_width) / 2 - $core_margin}]
+    add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $pitch \
+        -offset $offset -number_of_straps $count -starts_with POWER
+}
+
+# Cut pitches keep the V6 and V8 arrays at the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Via stacks from the M8 pairs land on the partitions' M5 supply pins.
+define_pdn_grid -macro -name partitions -cells {analyzer capture} -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $halo_y $::env(MACRO_ROWS_HALO_X) $halo_y]
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
