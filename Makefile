@@ -1,9 +1,9 @@
 LEVELS := analyzer capture pangolin
-PARTITIONS := analyzer capture
 NUM_CORES ?= 4
+SIGNOFF_CORES ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci lock model cases bench function early place-analyzer check-analyzer signoff clean
+.PHONY: all ci lock model cases bench function early views signoff clean
 
 all: ci
 
@@ -17,29 +17,33 @@ cases:
 	python3 tests/gen_cases.py --out build/cases
 	diff -r -x README.txt tests/cases build/cases
 
+bench:
+	$(MAKE) -f tb/bench.mk bench
+
 # SIGN-OFF GROUPS
 lock:
 	signoff lock
 
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/so_function_$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out build/so_function_$$level || exit 1; \
 	done
-
-early:
-	for level in $(PARTITIONS); do \
-	  signoff run signoff/$$level.toml --early build/$$level/placed.odb --out build/so_early_$$level || exit 1; \
-	done
-	signoff run signoff/pangolin.toml --early build/pangolin/synth.v --out build/so_early_pangolin
 
 # FLOW
-place-%:
-	$(MAKE) -f flow/flow.mk LEVEL=$* NUM_CORES=$(NUM_CORES) place
+# A level's stage targets are in flow/flow.mk: synth, floorplan, place, cts,
+# route, final, views, check, timing, image.
+synth-% place-% views-% check-% image-%:
+	$(MAKE) -f flow/flow.mk LEVEL=$(lastword $(subst -, ,$@)) NUM_CORES=$(NUM_CORES) $(firstword $(subst -, ,$@))
 
-check-%:
-	$(MAKE) -f flow/flow.mk LEVEL=$* NUM_CORES=$(NUM_CORES) check
+# CI places the analyzer and judges the other levels' constraints on their
+# synthesized netlists.
+early: place-analyzer check-analyzer synth-capture synth-pangolin
+	signoff run signoff/analyzer.toml --early build/analyzer/placed.odb --out build/so_early_analyzer
+	signoff run signoff/capture.toml --early build/capture/synth.v --out build/so_early_capture
+	signoff run signoff/pangolin.toml --early build/pangolin/synth.v --out build/so_early_pangolin
 
-ci: lock model cases function place-analyzer check-analyzer
+ci: lock model cases function early
 
 clean:
 	rm -rf build/*
