@@ -33,12 +33,12 @@ function:
 # FLOW
 # A level's stage targets are in flow/flow.mk: synth, floorplan, place, cts,
 # route, final, views, check, timing, image.
-synth-% place-% views-% check-% image-%:
-	$(MAKE) -f flow/flow.mk LEVEL=$(lastword $(subst -, ,$@)) NUM_CORES=$(NUM_CORES) $(firstword $(subst -, ,$@))
+STAGES := synth floorplan place cts route final views check timing image
+$(foreach stage,$(STAGES),$(eval $(stage)-%: ; $$(MAKE) -f flow/flow.mk LEVEL=$$* NUM_CORES=$$(NUM_CORES) $(stage)))
 
 # CI places the analyzer and judges the other levels' constraints on their
 # synthesized netlists.
-early: place-analyzer check-analyzer synth-capture synth-pangolin
+early: place-analyzer check-analyzer vt-analyzer synth-capture synth-pangolin
 	signoff run signoff/analyzer.toml --early build/analyzer/placed.odb --out build/so_early_analyzer
 	signoff run signoff/capture.toml --early build/capture/synth.v --out build/so_early_capture
 	signoff run signoff/pangolin.toml --early build/pangolin/synth.v --out build/so_early_pangolin
@@ -47,3 +47,7 @@ ci: lock model cases function early
 
 clean:
 	rm -rf build/*
+
+# OWN CHECKS
+vt-%:
+	ODB=build/$*/$(or $(STAGE),placed).odb openroad -no_init -exit flow/check_vt.tcl

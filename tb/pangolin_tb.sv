@@ -3050,13 +3050,37 @@ module pangolin_tb;
           $sformatf("%s: tb_irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b in the model", what, tb_irq, m_irq_status, m_irq_enable));
   endtask
 
+  // Held gap records after a snap of a stopped ring, against the pins
+  task automatic check_gap_records(logic [31:0] trig_row, string what);
+    for (int c = 0; c < 4; c++) begin
+      logic [31:0] expected_first;
+      logic [31:0] expected_last;
+      int after;
+      expected_first = '0;
+      expected_last = '0;
+      if (gap_flag[c]) begin
+        expected_first = {1'b1, 22'd0, 9'(int'(trig_row[8:0]) + gap_first[c] - (ring_t9 - 4))};
+        after = ring_last - gap_last[c];
+        if (after > 512)
+          after = 512;
+        expected_last = {6'd0, 10'(after), 7'd0, 9'(int'(trig_row[8:0]) + gap_last[c] - (ring_t9 - 4))};
+      end
+      check(!gap_unsure[c], $sformatf("%s: gap next to arming", what));
+      rd_check(CAP_BASE + C_GAP_FIRST + 16'(8 * c), expected_first, $sformatf("%s: GAP_FIRST[%0d]", what, c));
+      rd_check(CAP_BASE + C_GAP_LAST + 16'(8 * c), expected_last, $sformatf("%s: GAP_LAST[%0d]", what, c));
+    end
+  endtask
+
   // RING
   task automatic run_ring();
     int at;
     int rows_written;
     int gap_at [3];
+    int latest_gap [4];
+    int start;
     logic [31:0] data;
     logic [31:0] trig_row;
+    logic [31:0] early_row;
     logic [3:0] resp;
 
 
@@ -3104,7 +3128,7 @@ module pangolin_tb;
     wr(CAP_BASE + C_IRQ_STATUS, 32'h3);
     check_irq_level("interrupts cleared");
 
-    // Full ring with gaps on converter 2 before and after the trigger, and one after the stop
+    // Full ring with gaps on converter 2 before the trigger, on every converter after it, and one after the stop
     wr(CAP_BASE + C_POST_ROWS, 32'd256);
     wr(CAP_BASE + C_CMD, CMD_ARM);
     wait_cycles(300);
@@ -3122,13 +3146,36 @@ module pangolin_tb;
     edit_valid_value[2] = 0;
     wait_cycles(400);
     spike(0, 0, 0, at);
-    wait_cycles(100);
-    @(posedge clk);
-    gap_at[2] = cyc;
-    edit_valid_on[2] = 1;
-    edit_valid_value[2] = 0;
-    wait_cycles(300);
-    @(posedge clk);
+
+    // Latest gaps after the trigger
+    // The trigger row is read while the ring is still armed, so that every converter's latest gap
+    // can be placed in a row with bit 3 set.
+    wait_until(at + 10);
+    check(ring_trig && ring_t9 == at + 9, "full ring trigger not seen by the model");
+    wr(CAP_BASE + C_CMD, CMD_SNAP);
+    rd(CAP_BASE + C_TRIG_ROW, early_row);
+    rd_check(CAP_BASE + C_STATUS, 32'h3, "armed with the trigger row recorded", 32'h7);
+    start = cyc + 4;
+    for (int c = 0; c < 4; c++) begin
+      int t;
+      t = start + 16 * c;
+      while (((int'(early_row[8:0]) + t - (ring_t9 - 4)) & 8) == 0)
+        t++;
+      latest_gap[c] = t;
+    end
+    check(latest_gap[3] < ring_last, "latest gaps placed after the ring stops");
+    for (int c = 0; c < 4; c++) begin
+      wait_until(latest_gap[c]);
+      edit_valid_on[c] = 1;
+      edit_valid_value[c] = 0;
+    end
+    gap_at[2] = latest_gap[2];
+    $display("NOTE latest gaps %0d, %0d, %0d and %0d rows after the trigger row %0d",
+             latest_gap[0] - (ring_t9 - 4), latest_gap[1] - (ring_t9 - 4), latest_gap[2] - (ring_t9 - 4),
+             latest_gap[3] - (ring_t9 - 4), early_row);
+
+    // Gap after the stop
+    wait_until(ring_last + 20);
     edit_valid_on[2] = 1;
     edit_valid_value[2] = 0;
     wait_cycles(20);
@@ -3139,26 +3186,14 @@ module pangolin_tb;
     check(rows_written == 512, $sformatf("ROWS_WRITTEN %0d, expected 512", rows_written));
     rd(CAP_BASE + C_TRIG_ROW, trig_row);
     check(trig_row[31:9] == 0, "TRIG_ROW reserved bits set");
-    for (int c = 0; c < 4; c++) begin
-      logic [31:0] expected_first;
-      logic [31:0] expected_last;
-      int after;
-      expected_first = '0;
-      expected_last = '0;
-      if (gap_flag[c]) begin
-        expected_first = {1'b1, 22'd0, 9'(int'(trig_row[8:0]) + gap_first[c] - (ring_t9 - 4))};
-        after = ring_last - gap_last[c];
-        if (after > 512)
-          after = 512;
-        expected_last = {6'd0, 10'(after), 7'd0, 9'(int'(trig_row[8:0]) + gap_last[c] - (ring_t9 - 4))};
-      end
-      check(!gap_unsure[c], "gap next to arming");
-      rd_check(CAP_BASE + C_GAP_FIRST + 16'(8 * c), expected_first, $sformatf("GAP_FIRST[%0d]", c));
-      rd_check(CAP_BASE + C_GAP_LAST + 16'(8 * c), expected_last, $sformatf("GAP_LAST[%0d]", c));
-    end
+    check(trig_row == early_row, $sformatf("TRIG_ROW %0d after the stop, %0d while armed", trig_row, early_row));
+    check_gap_records(trig_row, "full ring");
     check(gap_first[2] == gap_at[0] && gap_last[2] == gap_at[2] && ring_t9 == at + 9,
           $sformatf("model gap records (%0d, %0d) or trigger (%0d) do not match the stimulus (%0d, %0d, %0d)",
                     gap_first[2], gap_last[2], ring_t9, gap_at[0], gap_at[2], at + 9));
+    for (int c = 0; c < 4; c++)
+      check(gap_flag[c] && gap_last[c] == latest_gap[c],
+            $sformatf("model latest gap of converter %0d at %0d, driven at %0d", c, gap_last[c], latest_gap[c]));
     check_readout(0, rows_written, "full ring, trigger row");
     check_readout(256, rows_written, "full ring, last row");
     check_readout(257, rows_written, "full ring, row after the last");
@@ -3225,6 +3260,41 @@ module pangolin_tb;
       check(rows[1] == rows[0] && trigger_rows[1] == trigger_rows[0],
             $sformatf("arming an armed ring gave ROWS_WRITTEN %0d and TRIG_ROW %0d, arming a stopped one %0d and %0d",
                       rows[1], trigger_rows[1], rows[0], trigger_rows[0]));
+    end
+
+    // Readout window edges below 512 rows
+    // The low bits of the edge compare only matter when ROWS_WRITTEN is 5, 6 or 7 modulo 8, so the
+    // distance from the arm write to the trigger is moved until the count lands there.
+    begin
+      int distance;
+      int rows;
+      bit edge_seen;
+      distance = 147;
+      edge_seen = 0;
+      wr(CAP_BASE + C_POST_ROWS, 32'd3);
+      for (int attempt = 0; attempt < 3 && !edge_seen; attempt++) begin
+        int accepted;
+        wr(CAP_BASE + C_CMD, CMD_ARM);
+        accepted = u_axi.last_accept_cycle;
+        wait_until(accepted + distance);
+        xtrig_pulse(1, at);
+        wait_cycles(40);
+        check(ring_stopped && ring_t9 == at + 5, $sformatf("window edge attempt %0d: xtrig_in trigger not seen by the model", attempt));
+        wr(CAP_BASE + C_CMD, CMD_SNAP);
+        rd(CAP_BASE + C_ROWS_WRITTEN, data);
+        rows = int'(data[9:0]);
+        $display("NOTE window edge attempt %0d: ROWS_WRITTEN %0d at %0d cycles from the arm write", attempt, rows, distance);
+        check(rows >= ring_last - ring_arm_hi + 1 && rows <= ring_last - ring_arm_lo + 1,
+              $sformatf("window edge attempt %0d: ROWS_WRITTEN %0d, the model allows %0d to %0d", attempt, rows,
+                        ring_last - ring_arm_hi + 1, ring_last - ring_arm_lo + 1));
+        rd(CAP_BASE + C_TRIG_ROW, trig_row);
+        check_gap_records(trig_row, "window edge");
+        for (int distance_back = rows - 1; distance_back <= rows + 3; distance_back++)
+          check_readout(3 - distance_back, rows, $sformatf("window edge with %0d rows written", rows));
+        edge_seen = (rows % 8) >= 5;
+        distance += (6 - rows) & 7;
+      end
+      check(edge_seen, "ROWS_WRITTEN never came to 5, 6 or 7 modulo 8 in the window edge test");
     end
   endtask
 
