@@ -36,11 +36,11 @@ function:
 STAGES := synth floorplan place cts route final views check timing image
 $(foreach stage,$(STAGES),$(eval $(stage)-%: ; $$(MAKE) -f flow/flow.mk LEVEL=$$* NUM_CORES=$$(NUM_CORES) $(stage)))
 
-# CI places the analyzer and judges the other levels' constraints on their
-# synthesized netlists.
-early: place-analyzer check-analyzer vt-analyzer synth-capture synth-pangolin
+# CI places both partitions, writes their views for the top's synthesis, and
+# judges the top's constraints on its synthesized netlist.
+early: place-analyzer check-analyzer vt-analyzer place-capture check-capture vt-capture views-analyzer views-capture synth-pangolin
 	signoff run signoff/analyzer.toml --early build/analyzer/placed.odb --out build/so_early_analyzer
-	signoff run signoff/capture.toml --early build/capture/synth.v --out build/so_early_capture
+	signoff run signoff/capture.toml --early build/capture/placed.odb --out build/so_early_capture
 	signoff run signoff/pangolin.toml --early build/pangolin/synth.v --out build/so_early_pangolin
 
 ci: lock model cases function early

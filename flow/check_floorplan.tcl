@@ -4,6 +4,8 @@
 set targets {
   analyzer {
     utilization 53
+    top_layer M5
+    supply_layer M5
     macros {fakeram7_64x256 1 fakeregfile_64x64 1}
     sides {
       left {smp_data* smp_ovr* smp_valid}
@@ -13,6 +15,8 @@ set targets {
   }
   capture {
     utilization 52
+    top_layer M5
+    supply_layer M5
     macros {fakeram_256x128 6 fakeram_256x64 1}
     ring fakeram_256x128
     sides {
@@ -22,9 +26,31 @@ set targets {
       bottom {ring_rd_*}
     }
   }
+  pangolin {
+    aspect {1.9 2.1}
+    top_layer M7
+    supply_layer M9
+    macros {analyzer 4 capture 1}
+    partitions {
+      u_analyzer_0 {row 0 column 0}
+      u_analyzer_1 {row 0 column 1}
+      u_analyzer_2 {row 1 column 0}
+      u_analyzer_3 {row 1 column 1}
+      u_capture {row 2 column 0}
+    }
+    channel 12.0
+    grid {0.432 2.16}
+    stimulus {bits 512 first stim_stage1_q second stim_stage2_q}
+    chains {20 21 22 23}
+    sides {
+      left {smp_data* smp_ovr* smp_valid*}
+      top {stim_in* s_axi_* clk rst_n aclk aresetn}
+      bottom {stim_out*}
+      right {tb_* xtrig_in scan_*}
+    }
+  }
 }
-set scan_excluded {}                    ;# the partitions' scan plan excludes no flop
-set top_layer M5
+set scan_excluded {}                    ;# no level's scan plan excludes a flop
 set channel_per_macro 8.0               ;# about 10 um of pin channel for each macro
 
 set passed 0
@@ -71,6 +97,8 @@ if {![dict exists $targets $level]} {
   finish
 }
 set target [dict get $targets $level]
+set top_layer [dict get $target top_layer]
+set supply_layer [dict get $target supply_layer]
 foreach file [list $::env(ODB) $::env(DESIGN_CONFIG)] {
   if {![file readable $file]} {
     result 0 "$file is readable"
@@ -80,7 +108,12 @@ foreach file [list $::env(ODB) $::env(DESIGN_CONFIG)] {
 
 # FLOW SETTINGS
 # The flow itself says what it uses, platform defaults included.
-set names {MAX_ROUTING_LAYER MIN_ROUTING_LAYER IO_PLACER_H IO_PLACER_V MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y DIE_AREA CORE_AREA}
+# The top's outline is derived from the partitions while its floorplan is
+# built, so only a partition's settings give one.
+set names {MAX_ROUTING_LAYER MIN_ROUTING_LAYER IO_PLACER_H IO_PLACER_V MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y}
+if {![dict exists $target aspect]} {
+  lappend names DIE_AREA CORE_AREA
+}
 if {[catch {exec make --no-print-directory -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$::env(DESIGN_CONFIG) \
     {*}[lmap name $names {string cat print- $name}] 2>@1} output]} {
   result 0 "the flow prints its settings: $output"
@@ -113,16 +146,23 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-foreach {name rect} [list DIE_AREA $die CORE_AREA $core] {
-  set built [lmap corner [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {microns $corner}]
-  set planned [dict get $settings $name]
-  set matches [expr {[llength $planned] == 4}]
-  foreach a $built b $planned {
-    if {$matches && abs($a - $b) > 0.01} {
-      set matches 0
+if {[dict exists $target aspect]} {
+  lassign [dict get $target aspect] lowest highest
+  set aspect [expr {double([$die dy]) / [$die dx]}]
+  result [expr {$aspect >= $lowest && $aspect <= $highest}] \
+    "the die is [format %.1f [microns [$die dx]]] x [format %.1f [microns [$die dy]]] um, height over width [format %.3f $aspect] within $lowest to $highest"
+} else {
+  foreach {name rect} [list DIE_AREA $die CORE_AREA $core] {
+    set built [lmap corner [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {microns $corner}]
+    set planned [dict get $settings $name]
+    set matches [expr {[llength $planned] == 4}]
+    foreach a $built b $planned {
+      if {$matches && abs($a - $b) > 0.01} {
+        set matches 0
+      }
     }
+    result $matches "the database has the $name of the settings ($built against $planned)"
   }
-  result $matches "the database has the $name of the settings ($built against $planned)"
 }
 
 set cell_area 0.0
@@ -177,15 +217,19 @@ foreach inst $macros {
     }
   }
 }
-set goal [dict get $target utilization]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$routed} {
+if {![dict exists $target utilization]} {
+  puts "NOTE utilization [format %.1f $utilization]% has no target at this level"
+} elseif {$routed} {
+  set goal [dict get $target utilization]
   result [expr {abs($utilization - $goal) <= 2}] \
     "routed utilization [format %.1f $utilization]% is within 2 points of $goal%"
 } elseif {$tree} {
+  set goal [dict get $target utilization]
   result [expr {$utilization >= $goal - 4 && $utilization <= $goal + 2}] \
     "utilization with the tree [format %.1f $utilization]% against $goal% (4 points under to 2 over)"
 } else {
+  set goal [dict get $target utilization]
   set projected [expr {100.0 * (1.10 * ($cell_area + 5 * $macro_inputs * $buffer_area) + $macro_area) / $core_area}]
   result [expr {$utilization < $goal && $projected >= $goal - 4 && $projected <= $goal + 2}] \
     "placed utilization [format %.1f $utilization]%, projected [format %.1f $projected]% against $goal% (4 points under to 2 over)"
@@ -249,16 +293,204 @@ proc free_width {box side macros core} {
   return [microns $free]
 }
 
+# A macro stands on the manufacturing grid with every signal pin centred on
+# a track of its layer, and a partition at the top also on the grid that
+# keeps its rows on the top's rows.
+proc off_track_pins {inst} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set mpin [lindex [$mterm getMPins] 0]
+    if {$mpin eq ""} continue
+    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$layer eq "NULL" || $grid eq "NULL"} continue
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set tracks [$grid getGridY]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set tracks [$grid getGridX]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set tech [[ord::get_db] getTech]
+set manufacturing_grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set partitions [expr {[dict exists $target partitions] ? [dict get $target partitions] : {}}]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
   result [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
     "$name lies inside the core"
+  set on_grid [expr {[$box xMin] % $manufacturing_grid == 0 && [$box yMin] % $manufacturing_grid == 0}]
+  if {[dict exists $target grid]} {
+    lassign [lmap pitch [dict get $target grid] {ord::microns_to_dbu $pitch}] x_pitch y_pitch
+    set on_grid [expr {$on_grid && [$box xMin] % $x_pitch == 0 && [$box yMin] % $y_pitch == 0}]
+  }
+  set off_track [off_track_pins $inst]
+  result [expr {$on_grid && !$off_track}] \
+    "$name stands on the grid at ([microns [$box xMin]], [microns [$box yMin]]) with its pins on tracks ($off_track off)"
+  if {[dict exists $partitions $name]} {
+    result [expr {[$inst getOrient] eq "R0"}] "$name is in R0 ([$inst getOrient])"
+    continue
+  }
   set side [pin_side $inst]
   set free [free_width $box $side $macros $core]
   result [expr {$free >= $channel_per_macro}] \
     "$name faces its pins ($side, [$inst getOrient]) into [format %.1f $free] um of logic"
+}
+set overlaps {}
+foreach inst $macros {
+  foreach other $macros {
+    if {[$inst getName] >= [$other getName]} continue
+    set a [$inst getBBox]
+    set b [$other getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend overlaps "[$inst getName]/[$other getName]"
+    }
+  }
+}
+result [expr {![llength $overlaps]}] "no two macros overlap ([lrange $overlaps 0 3])"
+
+# PARTITIONS AND CHANNELS
+# Neighbours in a row of the partition array are spaced by vc, and rows by
+# channel 1 (analyzer rows) and channel 2 (analyzers to the capture).
+if {[llength $partitions]} {
+  set missing {}
+  dict for {name place} $partitions {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    set box [$inst getBBox]
+    dict set edges $name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+  }
+  result [expr {![llength $missing]}] "every partition is placed ($missing missing)"
+  set widest [dict get $target channel]
+  set gaps {}
+  dict for {name place} $partitions {
+    if {$name in $missing} continue
+    lassign [dict get $edges $name] left bottom right top
+    dict for {other other_place} $partitions {
+      if {$other in $missing} continue
+      lassign [dict get $edges $other] other_left other_bottom other_right other_top
+      set row_step [expr {[dict get $other_place row] - [dict get $place row]}]
+      set column_step [expr {[dict get $other_place column] - [dict get $place column]}]
+      if {$row_step == 0 && $column_step == 1} {
+        lappend gaps "vc $name/$other" [expr {$other_left - $right}]
+      } elseif {$row_step == 1 && $column_step == 0} {
+        lappend gaps "[expr {[dict get $other_place row] == 2 ? {channel 2} : {channel 1}}] $name/$other" \
+          [expr {$bottom - $other_top}]
+      }
+    }
+  }
+  foreach {what width} $gaps {
+    result [expr {$width > 0 && $width <= $widest + 0.001}] "$what is [format %.3f $width] um, at most $widest um"
+  }
+}
+
+# STIMULUS FLOPS
+# Each bit is followed from its north pin to the flop whose D it reaches
+# through buffers and inverters, and from that flop to the next one. Stage 1
+# must be fixed in channel 1 and stage 2 in channel 2, each crossing the M7
+# track of its bit, which the bit's pins mark.
+proc next_flop {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+          return $inst
+        }
+        if {[regexp {^(INV|BUF|HB)} $master_name]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+proc flop_output {flop} {
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc pin_x {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+if {[dict exists $target stimulus] && [llength $partitions]} {
+  set bits [dict get $target stimulus bits]
+  foreach {row name} {0 upper 1 lower 2 capture} {
+    set bottoms {}
+    set tops {}
+    dict for {inst_name place} $partitions {
+      if {[dict get $place row] == $row && [dict exists $edges $inst_name]} {
+        lappend bottoms [lindex [dict get $edges $inst_name] 1]
+        lappend tops [lindex [dict get $edges $inst_name] 3]
+      }
+    }
+    set span($name) [list [tcl::mathfunc::min {*}$bottoms] [tcl::mathfunc::max {*}$tops]]
+  }
+  set channels [dict create 1 [list [lindex $span(lower) 1] [lindex $span(upper) 0]] \
+    2 [list [lindex $span(capture) 1] [lindex $span(lower) 0]]]
+  set faults [dict create 1 {} 2 {}]
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set stages {}
+    set first [next_flop [[$block findBTerm "stim_in\[$bit\]"] getNet]]
+    lappend stages 1 $first "stim_in\[$bit\]"
+    if {$first ne ""} {
+      lappend stages 2 [next_flop [flop_output $first]] "stim_out\[$bit\]"
+    } else {
+      lappend stages 2 "" "stim_out\[$bit\]"
+    }
+    foreach {stage flop pin_name} $stages {
+      if {$flop eq ""} {
+        dict lappend faults $stage "bit $bit has no flop"
+        continue
+      }
+      set box [$flop getBBox]
+      lassign [dict get $channels $stage] low high
+      set x [pin_x [$block findBTerm $pin_name]]
+      if {[$flop getPlacementStatus] ni {FIRM LOCKED}} {
+        dict lappend faults $stage "[$flop getName] is [$flop getPlacementStatus]"
+      } elseif {[microns [$box yMin]] < $low || [microns [$box yMax]] > $high} {
+        dict lappend faults $stage "[$flop getName] at y [microns [$box yMin]]"
+      } elseif {$x <= [$box xMin] || $x >= [$box xMax]} {
+        dict lappend faults $stage "[$flop getName] beside its track"
+      }
+    }
+  }
+  foreach stage {1 2} {
+    set stage_faults [dict get $faults $stage]
+    result [expr {![llength $stage_faults]}] \
+      "$bits stage $stage flops fixed in channel $stage under their M7 tracks ([llength $stage_faults] not: [lrange $stage_faults 0 2])"
+  }
 }
 
 # KEEP-OUTS
@@ -333,6 +565,7 @@ set signal_pins 0
 set high_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[layer_number [[$box getTechLayer] getName]] > [layer_number $top_layer]} {
@@ -340,7 +573,6 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
-  if {[$bterm getSigType] in {POWER GROUND}} continue
   incr signal_pins
   set wanted ""
   dict for {side patterns} [dict get $target sides] {
@@ -361,7 +593,7 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {![llength $unmatched]}] "every port has a planned side ([lrange $unmatched 0 5])"
 result [expr {![llength $misplaced]}] "$signal_pins ports lie on their planned sides ([lrange $misplaced 0 5])"
-result [expr {![llength $high_pins]}] "no pin above $top_layer ([lrange $high_pins 0 5])"
+result [expr {![llength $high_pins]}] "no signal pin above $top_layer ([lrange $high_pins 0 5])"
 
 # SUPPLY
 foreach net_name {VDD VSS} {
@@ -378,7 +610,7 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  result [expr {[lsort -unique $layers] eq $top_layer}] "$net_name pins are on $top_layer ([lsort -unique $layers])"
+  result [expr {[lsort -unique $layers] eq $supply_layer}] "$net_name pins are on $supply_layer ([lsort -unique $layers])"
   set grid_layers {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -389,10 +621,85 @@ foreach net_name {VDD VSS} {
   }
   set grid_layers [lsort -unique $grid_layers]
   set highest [tcl::mathfunc::max 0 {*}[lmap layer $grid_layers {layer_number $layer}]]
-  result [expr {[llength $grid_layers] && $highest <= [layer_number $top_layer]}] "$net_name grid stays at or below $top_layer ($grid_layers)"
+  result [expr {[llength $grid_layers] && $highest <= [layer_number $supply_layer]}] "$net_name grid stays at or below $supply_layer ($grid_layers)"
 }
 
+# Layers above the signal layers carry nothing but the supplies.
+set intruders {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [layer_number [[$box getTechLayer] getName]] > [layer_number $top_layer]} {
+        lappend intruders [$net getName]
+      }
+    }
+  }
+}
+result [expr {![llength $intruders]}] "no special wire of a signal net above $top_layer ([lrange [lsort -unique $intruders] 0 3])"
+
+# Every supply pin of every instance, partitions and macros included, is on
+# the supply net of its kind.
+set unconnected {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {$supply_pins > 0 && ![llength $unconnected]}] \
+  "every instance supply pin is on its supply net ($supply_pins pins, [llength $unconnected] not: [lrange $unconnected 0 3])"
+
+# The grid reaches every macro: each holds vias of both supplies inside its outline.
+set unfed {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set reached 0
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] && [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]
+              && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
+            set reached 1
+            break
+          }
+        }
+        if {$reached} break
+      }
+    }
+    if {!$reached} {
+      lappend unfed "[$inst getName] $net_name"
+    }
+  }
+}
+result [expr {![llength $unfed]}] "the grid drops vias of both supplies onto every macro ([lrange $unfed 0 3])"
+
 # SCAN
+# The enable may reach a flop through the flow's buffers.
+proc enable_source {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set scan_enable [$block findNet scan_en]
 set plain {}
 set scan_flops 0
@@ -401,7 +708,7 @@ foreach inst $cells {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^SDF} $master_name]} {
     incr scan_flops
-    set enable [[$inst findITerm SE] getNet]
+    set enable [enable_source [[$inst findITerm SE] getNet]]
     set input [[$inst findITerm SI] getNet]
     if {$enable ne $scan_enable || $input eq "NULL"} {
       lappend loose [$inst getName]
@@ -448,11 +755,15 @@ proc next_link {net} {
   return {none {}}
 }
 
+# At the top only its own chains are traced, the others run through the
+# partitions.
+set own_chains [expr {[dict exists $target chains] ? [dict get $target chains] : {}}]
 set stitched {}
 set lengths {}
 set ends {}
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} continue
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  if {[llength $own_chains] && $chain ni $own_chains} continue
   set net [$bterm getNet]
   set length 0
   set end none

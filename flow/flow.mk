@@ -16,13 +16,14 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts route final check timing image early clean print-%
+.PHONY: synth floorplan place cts route final check timing image views view-slow view-typical view-fast early clean print-%
 
 # STAGES
 # A later stage can rerun earlier ones when the RTL has changed, so every
 # stage publishes all the databases that exist after it.
 PUBLISHED = synth.v:1_2_yosys.v floorplan.odb:2_floorplan.odb placed.odb:3_place.odb \
-  placed.sdc:3_place.sdc cts.odb:4_cts.odb routed.odb:5_route.odb final.odb:6_final.odb final.gds:6_final.gds
+  placed.sdc:3_place.sdc cts.odb:4_cts.odb cts.sdc:4_cts.sdc routed.odb:5_route.odb routed.sdc:5_route.sdc \
+  final.odb:6_final.odb final.sdc:6_final.sdc final.spef:6_final.spef final.gds:6_final.gds
 PUBLISH = for pair in $(PUBLISHED); do \
     source=$(RESULTS)/$${pair\#*:}; \
     if [ -f $$source ]; then cp -p $$source $(BUILD)/$${pair%%:*}; fi; \
@@ -66,10 +67,29 @@ timing:
 
 image:
 	cd $(ROOT) && ODB=$(BUILD)/$(STAGE).odb IMAGE=$(BUILD)/$(STAGE).png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit -gui flow/common/save_image.tcl
+	  openroad -no_init -exit -gui $(firstword $(wildcard flow/$(LEVEL)/save_image.tcl) flow/common/save_image.tcl)
 
 early:
 	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(BUILD)/$(STAGE).odb
+
+# PARTITION VIEWS
+# The abstract and one timing model per corner, from the database of
+# VIEW_STAGE, for the top. Each corner is written in a session of its own
+# with only its own libraries loaded, because with several corners loaded
+# every model takes the slow clock-to-output. ASAP7's typical corner is TT.
+VIEW_STAGE ?= placed
+VIEWS = $(BUILD)/views
+TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(subst PLACEHOLDER,SL,$$(TC_NLDM_LIB_FILES_T)) $$(ADDITIONAL_LIBS)
+
+views: view-slow view-typical view-fast
+
+view-slow view-typical view-fast: view-%:
+	test -f $(BUILD)/$(VIEW_STAGE).odb && test -f $(BUILD)/$(VIEW_STAGE).sdc
+	mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/pangolin/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=$* TYPICAL_LIB_FILES='$(TYPICAL_LIBS)' VIEWS=$(VIEWS) \
+	  ODB=$(BUILD)/$(VIEW_STAGE).odb STAGE_SDC=$(BUILD)/$(VIEW_STAGE).sdc STAGE_SPEF=$(BUILD)/$(VIEW_STAGE).spef \
+	  TREE=$(if $(filter floorplan placed,$(VIEW_STAGE)),0,1)
 
 clean:
 	rm -rf $(BUILD)

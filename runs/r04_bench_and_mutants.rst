@@ -45,8 +45,8 @@ Mutants
      - 2
    * - capture
      - fail, 25 of 30 (bar 26)
-     - pass, 29 of 30 and 19 of 20
-     - 2
+     - pass, 30 of 30 and 20 of 20 (commit a4b84d8)
+     - 0
 
 Each survivor of the first runs got a check: the coefficient write-through on every analyzer, every bit of the min/max tree, control outputs low in every cycle of a reset, ring re-arming, writes in the first ``aclk`` cycle after each reset, window restarts past 256 valid cycles, exact tone magnitudes around 2^16 boundaries with negative I and Q and a ``TONE_HI`` with bit 24 set, a stage match count past 2^13, and writes to ``MAP`` words. Each was seen to fail with its mutant applied by hand to a copy of the RTL.
 
@@ -55,4 +55,5 @@ Survivors that remain, with the reason we believe no test at the ports can show 
 - pangolin 90, ``analyzer_registers.sv:297``, address bit 9 stuck at 1 in the COEF read decode. Its only effect is a second ``reg_ack`` two cycles after the first, which the bridge ignores, and no next transaction can reach the analyzer within that time.
 - analyzer 30, ``code_map.sv:47``, bit 3 of the clear's row counter inverted. The clear then visits the 64 rows in another order, and the specification leaves reads during a clear free.
 - analyzer 91, ``split_accumulator.sv:60``, the reset term of the high half's clock-gate enable removed. The high half then keeps its value through a reset, but no window result is taken before ``sync_start``, which discards the sums.
-- capture 2 and 99, the latest gap's row bit 3 and the readout window's edge compare with fewer than 512 rows written. These need rows counted from arming, which the model's cases mask. A bench check relative to the trigger row is being added.
+
+The capture's last two survivors (bit 3 of the latest gap's ring row, and the readout window's edge compare with fewer than 512 rows written) needed rows counted from arming, which the model's cases mask because they depend on the register-write timing. The ring run now puts every converter's latest gap in a ring row with bit 3 set, and triggers early with ``POST_ROWS`` at 3 so that the rows-written count ``N`` stays below 512, moving the arm-to-trigger distance until ``N`` is 5, 6 or 7 modulo 8, and reads the offsets at the window's old edge. Both mutants then fail the ring run.

@@ -4,7 +4,7 @@ export DESIGN_NAME = analyzer
 
 # SYNTHESIS
 export VERILOG_FILES = rtl/pangolin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/analyzer/*.sv))
-export SDC_FILE = constraints/analyzer_func.sdc
+export SDC_FILE = flow/analyzer/flow.sdc
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
@@ -26,4 +26,4 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/analyzer/io_place.tcl
 
 # CLOCK TREE
-export FUNC_SDC = constraints/analyzer_func.sdc
+export FUNC_SDC = flow/analyzer/flow.sdc

@@ -4,7 +4,7 @@ export DESIGN_NAME = capture
 
 # SYNTHESIS
 export VERILOG_FILES = rtl/pangolin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/capture/*.sv))
-export SDC_FILE = constraints/capture_func.sdc
+export SDC_FILE = flow/capture/flow.sdc
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -26,4 +26,4 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/capture/io_place.tcl
 
 # CLOCK TREE
-export FUNC_SDC = constraints/capture_func.sdc
+export FUNC_SDC = flow/capture/flow.sdc

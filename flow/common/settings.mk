@@ -43,6 +43,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_SLOW_LIB_FILES) $(ADDITIONAL
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # PLACEMENT
+# Buffers inserted by placement and repair get their supplies here.
+export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE

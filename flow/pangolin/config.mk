@@ -3,12 +3,12 @@ include flow/common/settings.mk
 export DESIGN_NAME = pangolin
 
 # PARTITION VIEWS
-# Each partition's flow writes its abstract and one timing model per corner.
-# The analyzers and the capture are black boxes in synthesis, where their
-# slow models stand in for their RTL.
-ANALYZER_VIEWS ?= build/analyzer
-CAPTURE_VIEWS ?= build/capture
-export ADDITIONAL_LEFS = $(ANALYZER_VIEWS)/analyzer.lef $(CAPTURE_VIEWS)/capture.lef
+# Written from each partition's latest database by its views target. The
+# analyzers and the capture are black boxes in synthesis, where their slow
+# models stand in for their RTL.
+ANALYZER_VIEWS ?= build/analyzer/views
+CAPTURE_VIEWS ?= build/capture/views
+export ADDITIONAL_LEFS += $(ANALYZER_VIEWS)/analyzer.lef $(CAPTURE_VIEWS)/capture.lef
 export ADDITIONAL_LIBS = $(ANALYZER_VIEWS)/analyzer_slow.lib $(CAPTURE_VIEWS)/capture_slow.lib
 
 # SYNTHESIS
@@ -16,8 +16,8 @@ export VERILOG_FILES = rtl/pangolin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $
 export SDC_FILE = flow/pangolin/flow.sdc
 
 # TIMING CORNERS
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ANALYZER_VIEWS)/analyzer_slow.lib $(CAPTURE_VIEWS)/capture_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ANALYZER_VIEWS)/analyzer_fast.lib $(CAPTURE_VIEWS)/capture_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_SLOW_LIB_FILES) $(ANALYZER_VIEWS)/analyzer_slow.lib $(CAPTURE_VIEWS)/capture_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIB_FILES) $(ANALYZER_VIEWS)/analyzer_fast.lib $(CAPTURE_VIEWS)/capture_fast.lib
 
 # FLOORPLAN
 # The outline, the partitions, the pins and the stimulus flops are placed by
@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER = M7
 # improve_placement moves members of a placement region out of it, so
 # detailed placement works alone here.
 export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = flow/pangolin/post_place.tcl
 
 # CLOCK TREE
 export FUNC_SDC = flow/pangolin/flow.sdc

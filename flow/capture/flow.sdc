@@ -1,0 +1,7 @@
+source constraints/capture_func.sdc
+
+# The flow reads the functional constraints with scan_en free, because
+# repair_design skips a net under case analysis and would leave the scan
+# enable tree unbuffered (several pF on the partition pin). Sign-off holds
+# scan_en by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,104 @@
+Runs
+====
+
+One row per level and stage that a recorded run reached. Slack is at SS for setup and FF for hold, in the func mode, with 5% derates, ideal clocks before the tree and no parasitics before routing. Area is the standard cells and macros that the placer reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - r01
+     - c13fd8f
+     - analyzer, LIMIT_PAIRS 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,489
+     -
+   * - r01
+     - 85dfff5
+     - analyzer
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,289
+     -
+   * - r02
+     - 85dfff5
+     - analyzer
+     - placement
+     - +57.0
+     - 0
+     - -20.6
+     - 0
+     - not routed
+     - 5,619
+     - 48.0%
+   * - r02
+     - 85dfff5
+     - capture
+     - placement
+     - +156.2
+     - 0
+     - -11.4
+     - 0
+     - not routed
+     - 11,773
+     - 49.6%
+   * - r03
+     - RESULT_R03_COMMIT
+     - analyzer
+     - placement
+     - +57.0
+     - 0
+     - -20.6
+     - 0
+     - not routed
+     - RESULT_R03_AAREA
+     - RESULT_R03_AUTIL
+   * - r03
+     - RESULT_R03_COMMIT
+     - capture
+     - placement
+     - +153.7
+     - 0
+     - -11.9
+     - 0
+     - not routed
+     - RESULT_R03_CAREA
+     - RESULT_R03_CUTIL
+   * - r03
+     - RESULT_R03_COMMIT
+     - pangolin
+     - placement
+     - RESULT_R03_WNS
+     - RESULT_R03_TNS
+     - RESULT_R03_HOLD
+     - 0
+     - not routed
+     - RESULT_R03_TAREA
+     -
+
+Records
+-------
+
+- r01_first_synthesis.rst: cell counts of every level and the choice of ``LIMIT_PAIRS``.
+- r02_partitions_placed.rst: both partitions placed at 1041.667 ps from a clean checkout.
+- r03_top_placed.rst: the partitions' views, the supply and scan-enable fixes, and the top placed on them.
+- r04_bench_and_mutants.rst: the testbench's figures, the faults it found, and the mutation check at every level.
