@@ -62,7 +62,7 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 11,773
      - 49.6%
    * - r03
-     - RESULT_R03_COMMIT
+     - d18f92b
      - analyzer
      - placement
      - +57.0
@@ -70,10 +70,10 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - -20.6
      - 0
      - not routed
-     - RESULT_R03_AAREA
-     - RESULT_R03_AUTIL
+     - 5,635
+     - 48.1%
    * - r03
-     - RESULT_R03_COMMIT
+     - d18f92b
      - capture
      - placement
      - +153.7
@@ -81,18 +81,18 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - -11.9
      - 0
      - not routed
-     - RESULT_R03_CAREA
-     - RESULT_R03_CUTIL
+     - 11,786
+     - 49.7%
    * - r03
-     - RESULT_R03_COMMIT
+     - d18f92b
      - pangolin
      - placement
-     - RESULT_R03_WNS
-     - RESULT_R03_TNS
-     - RESULT_R03_HOLD
+     - +183.0
+     - 0
+     - +0.3
      - 0
      - not routed
-     - RESULT_R03_TAREA
+     - 75,136 (partitions included)
      -
 
 Records

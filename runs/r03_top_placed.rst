@@ -1,7 +1,7 @@
 r03: partition views and the top placed on them
 ===============================================
 
-The top was first placed on views written by hand from older, larger partition outlines (a 251 x 503 um die). This run writes the partitions' views from their placed databases with ``make -f flow/flow.mk LEVEL=NAME views``, derives the top's floorplan from them, and places the top, all from commit RESULT_R03_COMMIT at four threads.
+The top was first placed on views written by hand from older, larger partition outlines (a 251 x 503 um die). This run writes the partitions' views from their placed databases with ``make -f flow/flow.mk LEVEL=NAME views``, derives the top's floorplan from them, and places the top, all from commit d18f92b at four threads.
 
 Faults found on the way
 -----------------------
