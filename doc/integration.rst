@@ -1,7 +1,7 @@
 Pangolin-TSP integration notes
 ==============================
 
-Pangolin-TSP is delivered as one hard block for the converter test instrument chip, which carries two copies of it. Each copy takes the sample streams of four converters from the JESD204C transport block on its west edge, passes the waveform generator's stimulus bus from north to south, is configured over AXI4-Lite on its north edge, and drives the timebase from its east edge. The die is about 210 x 420 um in ASAP7 (its outline is fixed at RTL freeze), with signal routing up to M7 and power on M8 and M9. Ports, registers and behaviour are specified in the Pangolin-TSP interface, and the floorplan and clocking in the Pangolin-TSP plan.
+Pangolin-TSP is delivered as one hard block for the converter test instrument chip, which carries two copies of it. Each copy takes the sample streams of four converters from the JESD204C transport block on its west edge, passes the waveform generator's stimulus bus from north to south, is configured over AXI4-Lite on its north edge, and drives the timebase from its east edge. The die is 223.776 x 449.280 um in ASAP7 (its outline is fixed at RTL freeze), with signal routing up to M7 and power on M8 and M9. Ports, registers and behaviour are specified in the Pangolin-TSP interface, and the floorplan and clocking in the Pangolin-TSP plan.
 
 Pins
 ----
@@ -28,14 +28,14 @@ The budgets are the delays outside the block that its constraints assume, counte
    * - north
      - ``stim_in``
      - 512
-     - centre, two halves of 256 bits on every other M7 track
+     - centred on the die, on every other free M7 track
      - ``clk``
      - input 468.8 ps
      - input 450 ps
    * - north
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
      - 4
-     - between the two halves of ``stim_in``
+     - on M5 over the vertical channel, under the ``stim_in`` pins
      -
      - clocks, asynchronous resets
      - clocks, asynchronous resets
@@ -70,7 +70,7 @@ The budgets are the delays outside the block that its constraints assume, counte
    * - east
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 50
-     - north of the trigger pins
+     - beside the partition that holds each chain, with the enables in channel 1
      - ``clk``, ``aclk``
      - 2000 ps in scan shift
      - 2000 ps in scan shift
@@ -102,7 +102,7 @@ Scan
 - The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, four for each analyzer, four for the capture and four for the top. Chain 23 is on ``aclk`` and the others on ``clk``. The assignment of chains is given in the Pangolin-TSP interface, section Top ports.
 - Shift runs at 5 ns (200 MHz) with ``scan_en`` high. ``scan_mode`` is held high throughout test. ``scan_en`` also opens every clock gate.
 - The scan flops have an inverting output only, so each chain inverts its data once per flop. The hand-off includes the chain list with each chain's length, and a chain of odd length returns its input inverted.
-- The longest chain holds about 1,000 flops (an estimate until the first stitching), so one load takes about 5 us.
+- The partitions' chains hold 921 to 949 flops (r02), so one load takes about 4.7 us. The top's own four chains are not stitched yet and can lengthen that.
 
 Cross-trigger and timestamp alignment
 -------------------------------------
@@ -123,7 +123,7 @@ Power
 -----
 
 - The block has one supply pair (``VDD``, ``VSS``) and no power domains. Its M8/M9 mesh carries the power, and its supply pins are on that mesh.
-- The chip must feed the mesh at its bump pitch, no coarser than 50 um, over the whole die (about 5 x 9 feed points per net at 50 um). The exact list of feed points will be listed in the top's sign-off configuration, against which the block's static drop is checked.
+- The chip must feed the mesh at its bump pitch, no coarser than 50 um, over the whole die, with VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's south-west corner. That gives 36 VDD and 32 VSS bumps. The top's flow writes the feed points, and the block's static drop is checked against them.
 - The block's share of the static drop is 2.5% per rail, from the feed points to the cells. The chip's drop up to the feed points is outside it.
 - The highest density is over the ring row along the south edge of the capture (about 2.7 W/mm2 over the macros and their pin channels). The macros draw 64 mW in all at their IR figures. The block's total power will come from the testbench's workload run, which has not run yet.
 

@@ -3,7 +3,7 @@ Pangolin-TSP plan
 
 Pangolin-TSP measures the sample streams of four converters under test, watches them for faults and keeps a pre/post-trigger record of all four. We build it in ASAP7 as three levels. Four instances of one hardened analyzer each take one converter, one hardened capture holds the trigger sequencer, the ring and the event log, and the top distributes the samples, carries the AXI4-Lite slave and the ring readout, and passes the 512-bit stimulus bus through. The base revision signs off at 960 MHz (SS, 0.63 V, 100 C), and a timing ECO on its database takes it to 1.0 GHz.
 
-What is seen at the ports and registers is specified in the Pangolin-TSP interface and is not repeated here. Figures that no run has measured yet are estimates, and they are collected at the end.
+What is seen at the ports and registers is specified in the Pangolin-TSP interface and is not repeated here. Figures from a run name its record (r01 to r04). Figures that no run has measured yet are estimates, and they are collected at the end.
 
 Hierarchy and names
 -------------------
@@ -14,27 +14,31 @@ Hierarchy and names
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells, synthesized (r01)
+     - plan estimate
      - memories
    * - ``analyzer``
      - ``analyzer``
      - ``u_analyzer_0`` to ``u_analyzer_3``
+     - 25,996
      - 24,000
      - one ``coef_ram``, one ``code_map_ram``
    * - ``capture``
      - ``capture``
      - ``u_capture``
+     - 15,664
      - 18,000
      - six ``ring_ram``, one ``log_ram``
    * - ``pangolin`` (top)
      - ``pangolin``
      -
+     - 6,530
      - 11,000
      - none
 
-The level names are used for the RTL modules, the sign-off configurations and the flow folders alike. The analyzer is hardened once and its abstract is placed four times, all in orientation R0. ``LIMIT_PAIRS`` is a constant of ``pangolin_pkg`` (planned 4, accepted 2 to 8). It is set once after the first synthesis to bring the analyzer nearest 24,000 cells, and no instance overrides it.
+The level names are used for the RTL modules, the sign-off configurations and the flow folders alike. The analyzer is hardened once and its abstract is placed four times, all in orientation R0. ``LIMIT_PAIRS`` is a constant of ``pangolin_pkg`` (planned 4, accepted 2 to 8), and no instance overrides it. The first synthesis set it to 2 (r01), which brings the analyzer nearest its 24,000-cell estimate. At 4 the analyzer comes out at 27,676 cells.
 
-The flat design holds about 4 x 24,000 + 18,000 + 11,000 = 125,000 placed cells, of which 53,000 are unique. These counts are the plan's estimates and are replaced by the first synthesis counts.
+The flat design holds 4 x 25,996 + 15,664 + 6,530 = 126,178 synthesized cells, of which 48,190 are unique (r01). The plan expected about 125,000 and 53,000.
 
 Kit cells that the RTL uses directly sit behind wrappers: ``clock_gate`` (an ``ICGx1_ASAP7_75t_R`` with test enable), ``sync_cell`` (two-stage synchronizer) and ``reset_sync`` (synchronizer with the ``scan_mode`` bypass). The memories have one wrapper each, listed under Memories.
 
@@ -129,7 +133,7 @@ Top
 Event latency
 ~~~~~~~~~~~~~
 
-A glitch or limit event reaches the ``tb_trig`` pin in 9 cycles (top west register, A0, A1, A2, A3, capture input register, stage match, trigger register, east register). The requirement is 12, so 3 cycles are spare. We keep them for closure before RTL freeze, for example a register stage on a long boundary wire or one more stage in the glitch magnitude. Any such change moves the latency table of the Pangolin-TSP interface and the testbench with it. After RTL freeze the ECO may not add registers, so the spare cycles can no longer be spent.
+A glitch or limit event reaches the ``tb_trig`` pin in 9 cycles (top west register, A0, A1, A2, A3, capture input register, stage match, trigger register, east register). The workload run measures exactly that (r04). The requirement is 12, so 3 cycles are spare. We keep them for closure before RTL freeze, for example a register stage on a long boundary wire or one more stage in the glitch magnitude. Any such change moves the latency table of the Pangolin-TSP interface and the testbench with it. After RTL freeze the ECO may not add registers, so the spare cycles can no longer be spent.
 
 Throughput
 ----------
@@ -139,7 +143,7 @@ Every unit takes a full cycle's samples in every cycle, so the block runs at eig
 - The correlator uses 8 coefficient entries per cycle and a table word holds 16, so the table is read at most every other cycle, which leaves every other cycle free for row writes.
 - The code map macro is 1R1W and takes one masked write per cycle.
 - The ring writes 384 bits per cycle while armed, one row across the three macros of one bank. Two banks of 256 rows give 512 rows, or 4,096 samples per converter.
-- The workload run of the testbench measures samples per cycle, ring bits per cycle, the event latency and the stimulus latency, and these are goals of the top's sign-off.
+- The workload run of the testbench measures samples per cycle, ring bits per cycle, the event latency and the stimulus latency, and these are goals of the top's sign-off. It reports 8 samples per converter per cycle, 384 ring bits per cycle, an event latency of 9 cycles and a stimulus latency of 2 (r04).
 
 Memories
 --------
@@ -257,9 +261,9 @@ Scan
 
 - Full scan with muxed scan flops. ASAP7 ``SDFH`` flops have a ``QN`` output only, so every flop inverts the chain. A chain of odd length returns its input inverted, and the scan shift simulation and the tester must use each chain's length parity.
 - Each partition has 4 chains and the top has 4 of its own, 24 in all. The assignment of ``scan_in`` and ``scan_out`` bits is given in the Pangolin-TSP interface, section Top ports. The top's ``aclk`` flops are on chain 23 alone, so that no shift path crosses between the two clock trees.
-- Chains are stitched by location after placement. In the RTL the partitions' ``scan_out`` is tied to 0 and ``scan_in`` is unused.
+- Chains are stitched by location after global placement, before the pins are placed, so the pin placer puts the scan ports beside the chain ends. Each chain takes one band of the flops from west to east, and runs down its west half and back up its east half. In the RTL the partitions' ``scan_out`` is tied to 0 and ``scan_in`` is unused.
 - Shift runs at 5 ns (200 MHz) with ``scan_en`` high. ``scan_mode`` stays high for the whole test and selects the reset pins in place of the synchronized resets.
-- At the flop estimates below an analyzer chain holds about 1,000 flops, a capture chain about 900, and a top ``clk`` chain about 800, so one load takes about 1,000 shift cycles, or 5 us. These are estimates until the first stitching.
+- The analyzer's chains hold 948, 949, 949 and 949 flops and the capture's 921, 921, 921 and 922 (r02). In the partitions one load therefore takes 949 shift cycles, about 4.7 us. The top's own four chains are not stitched yet, and its 2,923 flops (r01) decide whether a top chain becomes the longest.
 - The platform's default don't-use list holds ``SDF*`` and ``ICG*``. Our flow takes them off it, because scan insertion and the clock gates need them.
 
 Clock gating
@@ -270,7 +274,7 @@ Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R``, with ``sca
 Floorplan
 ---------
 
-The die is about 210 um wide and 420 um tall (1:2). Data flows from west to east and from north to south. Partitions use M1 to M5, the top routes to M7, and M8 and M9 carry only power. Coordinates below are from the south-west corner of the die.
+The die is 223.776 um wide and 449.280 um tall (1:2.008). Data flows from west to east and from north to south. Partitions use M1 to M5, the top routes to M7, and M8 and M9 carry only power. Coordinates below are from the south-west corner of the die and are rounded to 0.01 um.
 
 .. list-table::
    :header-rows: 1
@@ -280,54 +284,74 @@ The die is about 210 um wide and 420 um tall (1:2). Data flows from west to east
      - y (um)
      - contents
    * - north band
-     - 8 to 204
-     - 389 to 420
+     - 8.21 to 218.65
+     - 412.02 to 449.28
      - AXI slave and bridge, register bus root, reset synchronizers, clock entry
    * - ``u_analyzer_0``, ``u_analyzer_1``
-     - 8 to 100, 112 to 204
-     - 275 to 389
+     - 8.21 to 107.62, 119.23 to 218.65
+     - 289.44 to 412.02
      - converters 0 and 1
    * - channel 1
-     - 8 to 204
-     - 263 to 275
+     - 8.21 to 218.65
+     - 278.10 to 289.44
      - stimulus stage 1, register bus to the south row
    * - ``u_analyzer_2``, ``u_analyzer_3``
-     - 8 to 100, 112 to 204
-     - 149 to 263
+     - 8.21 to 107.62, 119.23 to 218.65
+     - 155.52 to 278.10
      - converters 2 and 3
    * - vertical channel
-     - 100 to 112
-     - 149 to 389
+     - 107.62 to 119.23
+     - 155.52 to 412.02
      - clock trunk and register bus
    * - channel 2
-     - 8 to 204
-     - 137 to 149
+     - 8.21 to 218.65
+     - 143.64 to 155.52
      - stimulus stage 2, events and tone results to the capture
    * - ``u_capture``
-     - 8 to 196
-     - 12 to 137
-     - ring macros along the south edge, log at the east end of that row
-   * - east gap
-     - 196 to 204
-     - 12 to 137
+     - 8.21 to 195.05
+     - 12.96 to 143.64
+     - ring macros along the south edge, log in the north-east corner
+   * - pocket
+     - 195.05 to 218.65
+     - 12.96 to 143.64
      - trigger and interrupt path from the capture to the east strip
    * - south band
-     - 8 to 204
-     - 0 to 12
+     - 8.21 to 218.65
+     - 0 to 12.96
      - readout row buffer next to ``ring_rd_*``, ``stim_out`` port buffers
    * - west strip
-     - 0 to 8
-     - 0 to 420
-     - west input registers in converter order from north to south
+     - 0 to 8.21
+     - 0 to 449.28
+     - west input registers beside their analyzers, the capture's copy in the outer 3 um beside the capture
    * - east strip
-     - 204 to 210
-     - 0 to 420
+     - 218.65 to 223.78
+     - 0 to 449.28
      - east output and input registers, scan port buffers
+
+All five partitions stand in R0, with their origins (south-west corners) at the following points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+   * - ``u_analyzer_0``
+     - (8.208, 289.440)
+   * - ``u_analyzer_1``
+     - (119.232, 289.440)
+   * - ``u_analyzer_2``
+     - (8.208, 155.520)
+   * - ``u_analyzer_3``
+     - (119.232, 155.520)
+   * - ``u_capture``
+     - (8.208, 12.960)
+
+The capture is narrower than the analyzer pair, which leaves a pocket of 23.6 x 130.7 um east of it. A capture outline of the analyzer pair's width (about 210 x 116 um, the same area) would fill it. We will decide that with the first routed capture.
 
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-The utilization targets (53% for the analyzer and 52% for the capture, cells and macros over the core) apply to the routed partitions, and our own utilization check measures them there. The first outline is therefore sized from the scan-inserted netlist plus the SRAM hold buffers (about five per macro input) plus 10% for the clock tree and repair. We take the cell estimates of 24,000 and 18,000 with an average area of 0.125 um2 per synthesized cell (for the analyzer, 4,000 flops at 0.29 um2 and 20,000 other cells at 0.092 um2). A muxed scan flop (``SDFHx1``) is 0.073 um2 larger than the plain flop, and a hold buffer (``BUFx2``) is 0.073 um2. All of these are estimates to be replaced by the first synthesis counts.
+The utilization targets (53% for the analyzer and 52% for the capture, cells and macros over the core) apply to the routed partitions, and our own utilization check measures them there. The outlines are therefore sized from the synthesized netlist (r01) once its flops are swapped for scan flops, plus five hold buffers per SRAM input and 10% for the clock tree and repair. The cell area is the synthesized area less the macros' Liberty area, and the macros count at their LEF footprint. A muxed scan flop (``SDFHx1``) is 0.073 um2 larger than the plain flop, and a hold buffer (``BUFx2``) is 0.073 um2.
 
 .. list-table::
    :header-rows: 1
@@ -335,73 +359,90 @@ The utilization targets (53% for the analyzer and 52% for the capture, cells and
    * - item
      - analyzer (um2)
      - capture (um2)
+   * - synthesized area, macros included (r01)
+     - 5,289
+     - 11,144
+   * - macros at their Liberty area
+     - 1,517 + 229 = 1,747
+     - 6 x 1,376 + 688 = 8,944
    * - synthesized cells
-     - 24,000 x 0.125 = 3,000
-     - 18,000 x 0.125 = 2,250
+     - 3,542
+     - 2,200
    * - scan flops
-     - 4,000 x 0.073 = 292
-     - 3,500 x 0.073 = 256
+     - 3,795 x 0.073 = 277
+     - 3,685 x 0.073 = 269
    * - SRAM hold buffers
      - 406 inputs x 5 x 0.073 = 148
      - 902 inputs x 5 x 0.073 = 329
+   * - tap cells
+     - 45
+     - 115
    * - clock tree and repair, 10%
-     - 344
-     - 284
+     - 401
+     - 291
    * - cells at routing
-     - 3,784
-     - 3,119
-   * - macros
+     - 4,413
+     - 3,204
+   * - macros at their LEF footprint
      - 1,556 + 234 = 1,790
      - 6 x 1,404 + 702 = 9,129
    * - cells and macros
-     - 5,574
-     - 12,248
+     - 6,203
+     - 12,333
    * - core at the target
-     - 5,574 / 0.53 = 10,517
-     - 12,248 / 0.52 = 23,554
-   * - outline
-     - 92 x 114 = 10,488 (53.1%)
-     - 188 x 125 = 23,500 (52.1%)
+     - 6,203 / 0.53 = 11,704
+     - 12,333 / 0.52 = 23,717
+   * - core as built
+     - 97.254 x 120.420 = 11,711 (53.0%)
+     - 184.680 x 128.520 = 23,735 (52.0%)
+   * - die, with a 1.08 um margin
+     - 99.414 x 122.580
+     - 186.840 x 130.680
+   * - placed utilization, projected routed (r02)
+     - 48.0%, 52.6%
+     - 49.6%, 52.2%
 
-The macro inputs counted are the data, address and control pins without clocks (264 and 142 per analyzer, 138 per ring macro and 74 for the log). The outline is corrected from the first routed run before RTL freeze.
+The macro inputs counted are the data, address and control pins without clocks (264 and 142 per analyzer, 138 per ring macro and 74 for the log). The projection is our check script's, from the placed figure. The routed utilization is still to be measured, and the outlines are corrected from the first routed run before RTL freeze.
 
-- Analyzer. Samples enter on the west edge, the register bus, clock and scan on the north edge, and events and tone results leave on the south edge. ``coef_ram`` and ``code_map_ram`` stand against the east edge, 46.8 + 28.0 = 74.8 um of the 114 um, with their pin edges facing west into the logic.
-- Capture. The six ring macros and the log stand in one row along the south edge, each with a pin channel of about 10 um on its west side, so the row is 7 x (16.72 + 10) = 187 um long, which sets the width of 188 um. The ring macros are in bank order from west to east, and the log at the east end sits next to the sequencer. Samples enter on the west edge, and events, tone results and the register bus on the north edge. ``tb_*`` leaves on the east edge and ``ring_rd_*`` on the south edge, between the macros.
+- Analyzer. The outline keeps the plan's aspect of about 92 to 114. Samples enter on the west edge, the register bus, clock, reset and scan on the north edge, and events and tone results leave on the south edge. The clock pin is at the middle of the north edge, where the top's trunk passes all four instances alike. ``coef_ram`` stands against the east edge at 40% of the core height beside the correlator, and ``code_map_ram`` 8 um above it, nearer the register bus. Together they take 46.8 + 8 + 28.0 = 82.8 um of the 120.4 um core height, with their pin edges facing west into the logic.
+- Capture. The six ring macros stand in one row on the south edge, east of a 12 um column that holds the sample input registers. The two banks of each slice face each other across a 20 um channel (10 um for each macro), which holds the slice's write data, read multiplexer and hold buffers, and neighbouring slices stand back to back. The column, the 160.3 um row and 12 um east of it set the width, and the area sets the height. The log stands in the north-east corner with its pins facing west, towards the sequencer. Samples enter on the west edge, and events, tone results, the register bus, clock, reset and scan on the north edge, west of the log. ``tb_*`` and ``xtrig_in`` are on the east edge below the log. Each slice's ``ring_rd_data`` leaves on the south edge under its channel, and the read port's control pins sit under the middle channel.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-- Width. West strip 8 + two analyzers 2 x 92 + vertical channel 12 + east strip 6 = 210 um.
-- Height. South band 12 + capture 125 + channel 2 12 + two analyzers 2 x 114 + channel 1 12 + north band 31 = 420 um.
-- The channels are 12 um wide, the most that the requirements allow. The partitions take 4 x 10,488 + 23,500 = 65,452 um2 of the 88,200 um2 die, and the top's own cells (about 1,700 um2 at routing, an estimate) take under 8% of the rest, which is kept for the buses and the edge registers.
+- Width. West strip 8.208 + two analyzers 2 x 99.414 + vertical channel 11.610 + east strip 5.130 = 223.776 um.
+- Height. South band 12.960 + capture 130.680 + channel 2 11.880 + two analyzers 2 x 122.580 + channel 1 11.340 + north band 37.260 = 449.280 um.
+- The partition origins sit on a grid of 0.432 um in x and 2.16 um in y, which keeps their M1 to M5 pins on the top's tracks and their rows on the top's rows. The strips and the south band are rounded up to that grid from their minimum widths (8 um west, 5 um east, 12 um south), and the channels are rounded down from 12 um, the most that the requirements allow.
+- The height is twice the width, rounded up to the row grid, and the north band takes what the stack leaves. The exact 1:2 outline makes it 37.26 um tall, where its logic needs 12 um.
+- The partitions take 4 x 12,186 + 24,416 = 73,161 um2 of the 100,538 um2 die. The remaining 27,377 um2 hold the top's own cells (6,530 synthesized, r01), the buses and the edge registers.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
-- West edge. The sample pins are in converter order from north to south, converters 0 and 1 beside the north row of analyzers and converters 2 and 3 beside the south row.
-- North edge. ``stim_in`` in the centre in two halves of 256 bits, with ``clk``, ``aclk``, ``rst_n`` and ``aresetn`` in a gap of about 2 um between them above the vertical channel, and ``s_axi_*`` in the east half.
-- South edge. ``stim_out`` in the centre, under the same tracks as ``stim_in``.
-- East edge. ``tb_trig``, ``tb_evt``, ``tb_irq`` and ``xtrig_in`` in the south part beside the capture, and the scan ports north of them.
-- The stimulus wires use every other M7 track, so the power via stacks pass between them. The 512 wires then span 512 x 2 x 0.064 = 65.5 um plus the clock gap, centred on the vertical channel.
-- The samples for ``u_analyzer_1`` and ``u_analyzer_3`` cross the west analyzers on M6. The stimulus bus runs on M7, so the two buses cross at right angles and share no channel. The capture's copy of the samples (388 wires) runs south on M7 over the west analyzers. On every other track it needs 388 x 0.128 = 50 um, which fits in the 64 um west of the stimulus span.
+- West edge. The sample pins are on M4 at a pitch of 0.48 um, in converter order from north to south. Each converter's 105 pins stand in one half of its analyzer's height, converters 0 and 1 beside the north row of analyzers and converters 2 and 3 beside the south row.
+- North edge. ``stim_in`` is centred on the die on M7 and takes about 36 um either side of the middle. ``rst_n``, ``clk``, ``aclk`` and ``aresetn`` are on M5 over the vertical channel, 2 um apart and under the stimulus pins. ``s_axi_*`` is on M5 in the east half, clear of the stimulus pins.
+- South edge. ``stim_out`` is on the same M7 tracks as ``stim_in``.
+- East edge. ``tb_trig``, ``tb_evt``, ``tb_irq`` and ``xtrig_in`` are on M4 at a pitch of 1.44 um, from 6 um above the capture's middle downwards. ``scan_en`` and ``scan_mode`` are in channel 1, because they feed every partition. Each chain's ``scan_in`` and ``scan_out`` sit together beside the partition that holds the chain (chains 0 to 7 by the north row, 8 to 15 by the south row, and the capture's and the top's own above the timebase pins).
+- The stimulus wires use every other free M7 track, and a track under a supply via stack is skipped. The 512 wires would span 512 x 2 x 0.064 = 65.5 um on a clear grid, and the skipped tracks widen that to about 72 um.
+- The samples for ``u_analyzer_1`` and ``u_analyzer_3`` cross the west analyzers on M6, where the top has no straps over the partitions. The stimulus bus runs on M7, so the two buses cross at right angles and share no channel. The capture's copy of the samples (388 wires) runs south from the pins to its registers in the west strip beside the capture. We expect it on M7 over the west analyzers, where every other track needs 388 x 0.128 = 50 um, which fits in the about 76 um west of the stimulus span.
 
 Stimulus bus
 ~~~~~~~~~~~~
 
-Stage 1 sits in channel 1 and stage 2 in channel 2. Our script places the 1,024 flops in bit order under their M7 tracks before global placement and fixes them there. A row of the 65.5 um span holds 48 flops of 1.35 um, so 512 flops need 11 rows, about 3 um of the channel, or about 6 um at half density.
+Stage 1 sits in channel 1 and stage 2 in channel 2. Our script runs after the power grid, so it can choose the tracks clear of the via stacks. It places each bit's two flops right under its M7 track, in the rows nearest the channel's middle, and fixes them there before global placement. A flop may slide along its row by up to half its width less two sites. A row of the 72 um span holds about 53 flops of 1.35 um, so 512 flops need 10 rows, about 2.7 um of the channel.
 
-The segments are set by the channel positions. Pin to stage 1 is 420 - 269 = 151 um, stage 1 to stage 2 is 269 - 143 = 126 um, and stage 2 to the pin is 143 um. With the kit's M7 figures (12.5 ohm/um, 0.147 fF/um) the longest segment has 1.9 kohm and 22 fF, and its wire delay, 0.38 RC, is about 16 ps. A ``BUFx4`` driving that load at SS adds about 75 ps. The estimate is about 90 ps per segment, against 573 ps that the block keeps at the pins at base and a full cycle between the stages.
+The segments are set by the channel middles, 283.77 um for stage 1 and 149.58 um for stage 2. Pin to stage 1 is 449.28 - 283.77 = 165.5 um, stage 1 to stage 2 is 283.77 - 149.58 = 134.2 um, and stage 2 to the pin is 149.6 um. With the kit's M7 figures (12.5 ohm/um, 0.147 fF/um) the longest segment has 2.1 kohm and 24 fF, and its wire delay, 0.38 RC, is about 19 ps. A ``BUFx4`` driving that load at SS adds about 75 ps. The estimate is about 95 ps per segment, against 573 ps that the block keeps at the pins at base and a full cycle between the stages.
 
 Boundary paths and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A path between two partitions, or between a partition and the top, starts at a register and ends at a register. We split its period as follows in the first partition constraints, counted from the mean clock arrival at the registers:
+A path between two partitions, or between a partition and the top, starts at a register and ends at a register. The partitions' constraints split its period as follows, counted from the mean clock arrival at the registers:
 
-- 25% inside the launching partition (clock to output and the pin buffer), so its output delay is 75% of the period.
-- 50% for the top's wire and repeaters.
-- 25% inside the receiving partition (pin buffer and setup), so its input delay is 75% of the period.
+- A port that faces a top register gives the outside 50% of the period and keeps 50% inside. The outside share covers the top's flop (about 60 ps), up to 250 um of repeated M6 and M7 wire (about 250 ps) and the mismatch of the two trees (30 ps).
+- An analyzer-to-capture port (``evt_*``, ``tone_*``) gives the outside 65%. Of that, 30% is for the top's wire across channels 1 and 2 and 35% for the other partition, so each partition keeps 35% of the period.
+- In ``shift`` every port is held to 40% of 5 ns.
 
-At base the two inner shares are 260 ps each. A flop's clock-to-output at SS is about 90 ps and a ``BUFx4`` about 75 ps, which leaves about 60 ps after the 31 ps of uncertainty. The top's share is 521 ps. The partitions' port budgets are not part of the locked limits, and the flow may re-split them from the top's paths.
+At base a partition keeps 520.8 ps on a port toward the top and 364.6 ps on an analyzer-to-capture port, and the top's wire across the channels gets 312.5 ps. The partitions' port budgets are not part of the locked limits, and the flow may re-split them from the top's paths.
 
 .. list-table::
    :header-rows: 1
@@ -411,27 +452,27 @@ At base the two inner shares are 260 ps each. A flop's clock-to-output at SS is 
      - layer
      - estimate at SS
    * - stimulus segment, longest
-     - 151
+     - 166
      - M7
-     - 16 ps wire, about 90 ps with its driver
+     - 19 ps wire, about 95 ps with its driver
    * - west register to ``u_analyzer_1`` and ``u_analyzer_3``
-     - 105
+     - 115
      - M6
-     - 9 ps wire, about 85 ps with its driver
+     - 10 ps wire, about 85 ps with its driver
    * - events and tone results, ``u_analyzer_0`` to the capture
-     - 140
+     - 146
      - M7
-     - 14 ps wire, about 90 ps with its driver
+     - 15 ps wire, about 90 ps with its driver
    * - west pins of converter 0 to the capture's copy
-     - 290
+     - 394
      - M7
-     - 59 ps unrepeated, about 180 ps with one repeater
+     - 109 ps unrepeated, about 205 ps with one repeater
    * - register bus, north band to the capture
-     - 290
+     - 268 down the vertical channel and up to 105 in channel 2
      - M7
-     - 59 ps unrepeated, about 180 ps with one repeater
+     - 97 ps unrepeated, about 200 ps with one repeater
 
-The wire figures use the kit's single RC set, which applies at every corner. They are estimates until extraction.
+The lengths are taken from the floorplan's coordinates. The wire figures use the kit's single RC set (M6 11.9 ohm/um and 0.176 fF/um), which applies at every corner. They are estimates until extraction.
 
 The top's port budgets come from the requirements. They are stated at 1.0 GHz and scale with the period at base, so we hold them as shares of the period.
 
@@ -484,23 +525,26 @@ The top's port budgets come from the requirements. They are stated at 1.0 GHz an
      - 520.8 ps
      - 520.8 ps
 
-Minimum input and output delays are 0, so the outside gives no hold credit. Drivers are ``BUFx2_ASAP7_75t_R`` on data and ``BUFx4_ASAP7_75t_R`` on clocks, with a load of 10 fF. The longest inside path at a pin is the capture's copy of converter 0 (about 180 ps), well inside 625 ps.
+Minimum input and output delays are 0, so the outside gives no hold credit. Drivers are ``BUFx2_ASAP7_75t_R`` on data and ``BUFx4_ASAP7_75t_R`` on clocks, with a load of 10 fF. The longest inside path at a pin is the capture's copy of converter 0 (about 205 ps), well inside 625 ps.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Partitions have M1 and M2 rails and M4 and M5 straps, with their supply pins on M5. The top has an M8/M9 mesh with via stacks down to the partitions' M5 pins, and M5/M6 straps over its own rows.
-- The mesh is fed at the chip's bump pitch, no coarser than 50 um. That gives about 5 x 9 feed points per net on the die. The top's sign-off configuration lists the feed points.
+- Partitions have M1 and M2 rails and M5 straps at a pitch of 5.4 um, and the M5 straps are their supply pins. M4 carries only the core ring, because M4 straps over the rails blocked the rails' vias up to M5 (r02). Over a macro the M5 straps drop onto its M4 supply bars, and the rails stop 6 um short of its pin edge to keep the pin access free of vias.
+- The top has M1 and M2 rails in its own rows, M5 straps that stop at the partitions, and M6 straps across the horizontal bands and channels only, so that M6 over the partitions stays free for the samples. M7 carries no strap, which keeps it for the stimulus bus.
+- The top's mesh is on M8 and M9. M9 straps alternate VDD and VSS every 25 um under the bump columns, 50 um apart for each net. M8 straps go in VDD/VSS pairs, one pair over each band and channel and pairs no more than 50 um apart over the partitions. Via stacks from the M8 pairs land on the partitions' M5 pins.
+- The mesh is fed at the chip's bump pitch, no coarser than 50 um, with VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um. That gives 36 VDD and 32 VSS bumps on the die, and each is given as five points 4 um apart on its M9 strap. The flow writes the feed points into ``build/pangolin/power_sources.toml``, from which the top's sign-off takes them.
 - The static drop limit is 2.5% per rail. A cell inside a partition sees the top's drop down to the partition's pins plus the partition's own drop, because the levels' drops add. We share the limit out as 0.8% inside each partition and 1.7% for the top (5.6 mV and 11.9 mV at the typical corner's 0.70 V).
-- The six ring macros draw 6 x 6 = 36 mW. Over their own area of 6 x 1,404 = 8,427 um2 that would be 4.3 W/mm2. The 10 um pin channels spread the row to 6 x 26.72 x 84 = 13,467 um2, or 2.7 W/mm2.
-- We double the M8/M9 straps over the ring row. Scaling linearly with power density from 1.3% at 1.6 W/mm2 with 50 um feeds, the reference point of finding R6 in the Pangolin-TSP design review, the spread row would see about 2.2% in the top on a plain mesh, and the doubled straps halve that to about 1.1%, inside the top's 1.7%. This is an estimate until the first IR run.
+- The six ring macros draw 6 x 6 = 36 mW. Over their own area of 6 x 1,404 = 8,427 um2 that would be 4.3 W/mm2. The slices' 20 um channels spread the row to 160.3 x 84 = 13,465 um2, or 2.7 W/mm2.
+- We double the M8 straps over the ring row, with pairs no more than 25 um apart. Scaling linearly with power density from 1.3% at 1.6 W/mm2 with 50 um feeds, the reference point of finding R6 in the Pangolin-TSP design review, the spread row would see about 2.2% in the top on a plain mesh, and the doubled straps halve that to about 1.1%, inside the top's 1.7%. This is an estimate until the first IR run.
 
 Cell, Vt and timing budgets
 ---------------------------
 
-- Cells. The sign-off setting of each level is twice its estimate (48,000 for the analyzer, 36,000 for the capture and 22,000 for the top's own cells). The sign-off tool lets the synthesized netlist hold 1.5 times that setting, buffers and ties aside (72,000, 54,000 and 33,000).
-- SLVT. At most 35% of cells in every partition and in the top, counted by our own script. We aim the base at 25% or less in each level, so the ECO keeps 10 points of Vt swaps in hand.
-- Timing before routing. Placed timing at SS with scan flops, clock gates, 5% OCV and the uncertainty in must be within 5% of the period before routing starts.
+- Cells. The sign-off setting of each level is twice its estimate (48,000 for the analyzer, 36,000 for the capture and 22,000 for the top's own cells). The sign-off tool lets the synthesized netlist hold 1.5 times that setting, buffers and ties aside (72,000, 54,000 and 33,000). The first synthesis is well inside them (r01).
+- SLVT. At most 35% of cells in every partition and in the top, counted by our own script. We aim the base at 25% or less in each level, so the ECO keeps 10 points of Vt swaps in hand. SLVT is kept out of synthesis, because ABC made half of the cells SLVT when it was allowed (r01). The SLVT library is loaded from the floorplan on, so repair can use it where a path needs it. The placed share is 0.0% in both partitions (r02).
+- Timing before routing. Placed timing at SS with scan flops, clock gates, 5% OCV and the uncertainty in must be within 5% of the period before routing starts. With ideal clocks the placed setup WNS is +57.0 ps in the analyzer and +156.2 ps in the capture (r02), and +183.0 ps in the top, with a hold WNS of +0.3 ps (r03). In r03 the partitions were rebuilt at +57.0 ps and +153.7 ps.
+- Worst analyzer path. The statistics squarer and pair-adder stage, from A3 to A4, keeps about 15 ps at 1.0 GHz before repair (r02). It is the first candidate for the ECO.
 - Logic depth. The RTL is pipelined for 1.0 GHz, because the ECO may only size, swap Vt and buffer. The base period is 4.2% longer than the final one, and that is the base's margin.
 
 1.0 GHz ECO
@@ -510,7 +554,7 @@ The 1.0 GHz revision serves the converter vendor's 8 GS/s grade in the next step
 
 - Logic, outlines, pins, macros and the clock tree structure stay as they are.
 - The allowed changes are sizing, Vt swaps and buffering.
-- At most 3% of the instances of each level are added or moved, about 720 in the analyzer, 540 in the capture and 330 in the top at the cell estimates. We count resized cells too and report them in the run table against base.
+- At most 3% of the instances of each level are added or moved, about 810 in the analyzer and 610 in the capture at the placed counts of 26,924 and 20,371 cells (r02). We count resized cells too and report them in the run table against base.
 - The analyzer is changed once, and that one change serves all four instances.
 - Each round is proved equivalent to the frozen netlist, and the ECO's sign-off configuration holds the same locked limits, a ``[frozen]`` table and a clock period of 1.0 ns.
 - The partitions' port budgets may be re-split between the levels. The top's pin budgets stay at their shares of the period.
@@ -527,17 +571,11 @@ No run has measured the figures below yet. They are the plan's estimates.
    * - figure
      - plan value
      - replaced by
-   * - cells per level
-     - 24,000, 18,000, 11,000
-     - first synthesis counts
-   * - flops per partition, average cell area
-     - 4,000 and 3,500, 0.125 um2
-     - first synthesis
-   * - partition outlines
-     - 92 x 114 um and 188 x 125 um
+   * - routed utilization
+     - 53% and 52%, projected 52.6% and 52.2% from placement (r02)
      - utilization check on the first routed partitions
    * - boundary and stimulus wire delays
-     - 85 to 180 ps with drivers
+     - 85 to 205 ps with drivers
      - extracted timing
    * - macro timing
      - 240 ps access with derate
@@ -545,9 +583,13 @@ No run has measured the figures below yet. They are the plan's estimates.
    * - top drop over the ring row
      - about 1.1%
      - first IR run at the top and the capture
-   * - chain lengths
-     - about 1,000 flops
-     - the stitching step
    * - block power
      - 64 mW in macros, logic not yet known
      - power from the workload run
+
+The other estimates of the plan are now measured:
+
+- Cells and flops per level, and ``LIMIT_PAIRS`` (r01).
+- Partition outlines and placed utilization (r02), with the outlines derived under Partition outlines.
+- Chain lengths in the partitions (r02). The top's own chains follow its stitching.
+- Throughput and latencies of the workload run (r04).

@@ -63,4 +63,6 @@ What decided the settings
 - The partitions' outlines come from the synthesized scan netlist, five hold buffers per SRAM input and 10% for the tree and repair, against the routed targets. The check script projects routed utilization from the placed figure and holds it to 4 points under to 2 over the target.
 - The grid is M1/M2 rails with M5 straps, which are the power pins. M4 straps over the rails blocked the rails' vias to M5 (PDN-0179), so M4 carries only the core ring.
 
+The floorplan and scan check (``make -f flow/flow.mk LEVEL=NAME check``) was seen to fail, with exit 1, on a copy of the configuration with ``MAX_ROUTING_LAYER = M7`` and on a missing database, and it caught chains of unequal length (922 and 919 flops) before the stitching was balanced.
+
 Not checked here: clock tree, routing, extraction, and everything that needs a routed database.

@@ -55,6 +55,8 @@ The top's worst path is inside the readout buffer, from its word address registe
 .. image:: img/pangolin_placed.png
    :width: 40%
 
+The top's entry of the check was seen to fail on a copy of the configuration with ``MAX_ROUTING_LAYER M9`` (one failure) and on a database with ``u_analyzer_1`` moved by 4.3 um and mirrored (six failures: not fixed, outside the core, pins off track, not R0, the vertical channel 15.93 um wide, halo intrusions). The SLVT check (``flow/check_vt.tcl``) failed as it should with a limit below the measured share and on a missing database.
+
 ``signoff run signoff/pangolin.toml --early build/pangolin/placed.odb`` gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing, with the partitions' views in place.
 
 Open
