@@ -32,13 +32,13 @@ Hierarchy and names
    * - ``pangolin`` (top)
      - ``pangolin``
      -
-     - 6,530
+     - 6,395
      - 11,000
      - none
 
 The level names are used for the RTL modules, the sign-off configurations and the flow folders alike. The analyzer is hardened once and its abstract is placed four times, all in orientation R0. ``LIMIT_PAIRS`` is a constant of ``pangolin_pkg`` (planned 4, accepted 2 to 8), and no instance overrides it. The first synthesis set it to 2 (r01), which brings the analyzer nearest its 24,000-cell estimate. At 4 the analyzer comes out at 27,676 cells.
 
-The flat design holds 4 x 25,996 + 15,664 + 6,530 = 126,178 synthesized cells, of which 48,190 are unique (r01). The plan expected about 125,000 and 53,000.
+The flat design holds 4 x 25,996 + 15,664 + 6,395 = 126,043 synthesized cells, of which 48,055 are unique (r01). The plan expected about 125,000 and 53,000.
 
 Kit cells that the RTL uses directly sit behind wrappers: ``clock_gate`` (an ``ICGx1_ASAP7_75t_R`` with test enable), ``sync_cell`` (two-stage synchronizer) and ``reset_sync`` (synchronizer with the ``scan_mode`` bypass). The memories have one wrapper each, listed under Memories.
 
@@ -414,7 +414,7 @@ Die and channels
 - Height. South band 12.960 + capture 130.680 + channel 2 11.880 + two analyzers 2 x 122.580 + channel 1 11.340 + north band 37.260 = 449.280 um.
 - The partition origins sit on a grid of 0.432 um in x and 2.16 um in y, which keeps their M1 to M5 pins on the top's tracks and their rows on the top's rows. The strips and the south band are rounded up to that grid from their minimum widths (8 um west, 5 um east, 12 um south), and the channels are rounded down from 12 um, the most that the requirements allow.
 - The height is twice the width, rounded up to the row grid, and the north band takes what the stack leaves. The exact 1:2 outline makes it 37.26 um tall, where its logic needs 12 um.
-- The partitions take 4 x 12,186 + 24,416 = 73,161 um2 of the 100,538 um2 die. The remaining 27,377 um2 hold the top's own cells (6,530 synthesized, r01), the buses and the edge registers.
+- The partitions take 4 x 12,186 + 24,416 = 73,161 um2 of the 100,538 um2 die. The remaining 27,377 um2 hold the top's own cells (6,395 synthesized, r01), the buses and the edge registers.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ Runs
 - Analyzer, ``LIMIT_PAIRS = 4``, with only the units above 5,000 gates kept (``SYNTH_OPT_HIER``), on the RTL and flow of commit c13fd8f with the package constant changed in a scratch copy: 27,676 cells, 5,489 um2.
 - Analyzer, ``LIMIT_PAIRS = 2``, same settings (commit 85dfff5, clean checkout): 25,996 cells, 5,289 um2, 3,795 flops, 32 clock gates.
 - Capture (commit 85dfff5, clean checkout): 15,664 cells, 11,144 um2 of which 9,026 um2 are the SRAM wrappers (8,944 um2 the seven macros themselves), 3,685 flops, 52 clock gates.
-- Top alone, partitions as black boxes (commit 7f32d9e): 6,535 cells including the five partition instances, 2,923 flops.
+- Top alone, partitions as black boxes (commit f87e9ab, clean checkout): 6,400 cells including the five partition instances.
 
 Each limit pair costs about 1,000 cells (16 twelve-bit compares, the OR tree, the sticky bit, the event port and the capture's sources), measured by generic synthesis at 2, 4 and 8 pairs (27,637, 29,612 and 33,639 cells). The analyzer is above its estimate at any setting, so ``LIMIT_PAIRS = 2`` brings it nearest and is now the package constant.
 
@@ -31,7 +31,7 @@ Each limit pair costs about 1,000 cells (16 twelve-bit compares, the OR tree, th
      - 36,000
    * - top (own)
      - 11,000
-     - 6,530
+     - 6,395
      - 22,000
 
 The flat total after placement is four analyzers of 26,924 placed cells (taps included), the capture's 20,371 and the top's own cells (r03), against about 125,000 expected.

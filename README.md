@@ -31,7 +31,7 @@ Open:
 | stimulus pass-through | exactly 2 cycles | 2 | bench `workload`, r04, commit a4b84d8 |
 | analyzer cells | estimate 24,000, ceiling 48,000 | 25,996 synthesized, 26,924 placed | r01, r02 |
 | capture cells | estimate 18,000, ceiling 36,000 | 15,664 synthesized, 20,371 placed | r02 |
-| top's own cells | estimate 11,000, ceiling 22,000 | 6,530 synthesized, 19,707 placed (taps included) | r03 |
+| top's own cells | estimate 11,000, ceiling 22,000 | 6,395 synthesized, 19,707 placed (taps included) | r01, r03 |
 | utilization, routed | analyzer 53%, capture 52% | placed 48.1% and 49.7%, projected routed 52.8% and 52.3% | r03 |
 | SLVT share | at most 35% per level | 0.0% at every level, placed | r03 |
 | static IR drop | 2.5% per rail (0.8% per partition, 1.7% top) | not run | |
