@@ -59,4 +59,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     bash .ci/run
 
-which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It takes about 35 minutes. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages.
+which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 19 minutes from a clean clone of commit f87e9ab. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages.
