@@ -3,9 +3,9 @@ NUM_CORES ?= 4
 SIGNOFF_CORES ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci lock model cases bench function early views signoff clean
+.PHONY: all ci lock model cases bench function early layout handoff signoff clean
 
-all: ci
+all: handoff
 
 # MODEL AND CASES
 model:
@@ -26,7 +26,7 @@ lock:
 
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out build/so_function_$$level || exit 1; \
 	done
 
@@ -44,6 +44,29 @@ early: place-analyzer check-analyzer vt-analyzer place-capture check-capture vt-
 	signoff run signoff/pangolin.toml --early build/pangolin/synth.v --out build/so_early_pangolin
 
 ci: lock model cases function early
+
+# LAYOUT
+# The partitions go to GDS first and their views are written from their
+# final databases, one corner a session. The top is then built on them.
+layout:
+	$(MAKE) final-analyzer final-capture
+	$(MAKE) views-analyzer views-capture VIEW_STAGE=final
+	$(MAKE) final-pangolin
+	$(MAKE) views-pangolin VIEW_STAGE=final
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models, netlist, parasitics and constraints of
+# every level, from the final databases.
+HANDOFF := build/handoff
+handoff: layout
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp build/$$level/final.sdc $(HANDOFF)/$$level/$$level.sdc && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	done
 
 clean:
 	rm -rf build/*

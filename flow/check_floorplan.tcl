@@ -42,6 +42,7 @@ set targets {
     grid {0.432 2.16}
     stimulus {bits 512 first stim_stage1_q second stim_stage2_q}
     chains {20 21 22 23}
+    balanced_chains {20 21 22}
     sides {
       left {smp_data* smp_ovr* smp_valid*}
       top {stim_in* s_axi_* clk rst_n aclk aresetn}
@@ -760,6 +761,7 @@ proc next_link {net} {
 set own_chains [expr {[dict exists $target chains] ? [dict get $target chains] : {}}]
 set stitched {}
 set lengths {}
+set chain_lengths {}
 set ends {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
@@ -785,6 +787,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$length > 0} {
     lappend lengths $length
+    dict set chain_lengths $chain $length
     lappend ends "[$bterm getName] -> $end"
   }
 }
@@ -800,7 +803,15 @@ if {![llength $lengths]} {
   }
   result [expr {[llength $lengths] == 4 && $complete}] "4 chains run from scan_in to scan_out ($ends)"
   result [expr {[llength $stitched] == $scan_flops}] "every scan flop is on a chain ([llength $stitched] of $scan_flops)"
-  result [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "the chains are balanced ($lengths)"
+  # The top's aclk chain is left out, since it holds only the aclk flops.
+  set balanced $lengths
+  if {[dict exists $target balanced_chains]} {
+    set balanced {}
+    foreach chain [dict get $target balanced_chains] {
+      lappend balanced [expr {[dict exists $chain_lengths $chain] ? [dict get $chain_lengths $chain] : 0}]
+    }
+  }
+  result [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced] <= 1}] "the chains are balanced ($balanced of $lengths)"
 }
 
 finish

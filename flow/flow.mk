@@ -8,11 +8,17 @@ NUM_CORES ?= 4
 # change it. DFFHQx4 has no scan twin, and the scan flops stay free for sizing.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# From the clock tree on, the hold-buffer cells (HB*xp67) are free for hold
+# repair, and the other weak cells stay barred.
+LATE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* \
+  MAJIxp*_ASAP7* HAxp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS_CALL = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk \
   WORK_HOME=$(BUILD) \
-  NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_CALL) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_LATE = $(ORFS_CALL) DONT_USE_CELLS='$(LATE_DONT_USE)'
 
 export TMPDIR := /tmp
 
@@ -23,7 +29,7 @@ export TMPDIR := /tmp
 # stage publishes all the databases that exist after it.
 PUBLISHED = synth.v:1_2_yosys.v floorplan.odb:2_floorplan.odb placed.odb:3_place.odb \
   placed.sdc:3_place.sdc cts.odb:4_cts.odb cts.sdc:4_cts.sdc routed.odb:5_route.odb routed.sdc:5_route.sdc \
-  final.odb:6_final.odb final.sdc:6_final.sdc final.spef:6_final.spef final.gds:6_final.gds
+  final.odb:6_final.odb final.v:6_final.v final.sdc:6_final.sdc final.spef:6_final.spef final.gds:6_final.gds
 PUBLISH = for pair in $(PUBLISHED); do \
     source=$(RESULTS)/$${pair\#*:}; \
     if [ -f $$source ]; then cp -p $$source $(BUILD)/$${pair%%:*}; fi; \
@@ -42,15 +48,15 @@ place: floorplan
 	$(PUBLISH)
 
 cts: place
-	$(ORFS) cts
+	$(ORFS_LATE) cts
 	$(PUBLISH)
 
 route: cts
-	$(ORFS) route
+	$(ORFS_LATE) route
 	$(PUBLISH)
 
 final: route
-	$(ORFS) finish
+	$(ORFS_LATE) finish
 	$(PUBLISH)
 
 # CHECKS AND VIEWS

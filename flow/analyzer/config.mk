@@ -26,4 +26,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/analyzer/io_place.tcl
 
 # CLOCK TREE
+# The SRAM clock pins join the register tree's leaves after the tree is
+# built (flow/common/pre_cts.tcl and post_cts.tcl).
+export PRE_CTS_TCL = flow/common/pre_cts.tcl
+# The tree builder's delay buffers, which balance the clock gates' branches
+# as a group, are left out: balance_clock.tcl places each gate on the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0 -buf_list {$(CTS_BUF_LIST)}
 export FUNC_SDC = flow/analyzer/flow.sdc

@@ -47,7 +47,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIB_FILES) $(ADDITIONAL
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl
 export PLACE_DENSITY = 0.60
 
+# WIRE PARASITICS
+# The platform's values, with clock wires estimated on M5 and resistance
+# on M8 and M9 (flow/common/set_rc.tcl).
+export LAYER_PARASITICS_FILE = flow/common/set_rc.tcl
+
 # CLOCK TREE
+# Buffers of LVT, the first threshold named, as for the flops.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree exists and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1

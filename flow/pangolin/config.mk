@@ -30,12 +30,19 @@ export POST_PDN_TCL = flow/pangolin/post_pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# The top's own four chains are stitched on the global placement.
+export POST_GLOBAL_PLACE_TCL = flow/pangolin/scan_stitch.tcl
 # improve_placement moves members of a placement region out of it, so
 # detailed placement works alone here.
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = flow/pangolin/post_place.tcl
 
 # CLOCK TREE
+# A spine down the vertical channel with four taps (clock_spine.tcl); the
+# taps' branches and aclk are brought to one mean arrival after the tree
+# (post_cts.tcl).
+export PRE_CTS_TCL = flow/pangolin/clock_spine.tcl
+export POST_CTS_TCL = flow/pangolin/post_cts.tcl
 export FUNC_SDC = flow/pangolin/flow.sdc
 
 # FINAL REPORT

@@ -1,0 +1,209 @@
+# CLOCK SINK BALANCING
+# The tree builder puts clock gates on one level of the tree whatever the
+# size of the branch below them, so a gated register can arrive 100 ps after
+# the free ones. After the tree is built, each clock gate and SRAM clock
+# buffer is moved to the tree net whose arrival, plus the delay below the
+# pin, best meets the registers' mean arrival. Only nets driven within 40 um
+# (or the three nearest) are taken, since a longer wire adds delay that the
+# choice cannot see. A move costs 0.1 ps per um and 4 ps for each pin already
+# moved onto the net.
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_arrival {iterm} {
+  return [get_property [clock_sta_pin $iterm] arrival_max_rise]
+}
+
+proc clock_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc clock_is_register {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  expr {[string match *DFF* $master] || [string match SDF* $master]}
+}
+
+# Tree buffers are walked through. Clock gates and the SRAM clock buffers
+# are sinks that can move.
+proc clock_tree_walk {root} {
+  set nets {}
+  set sinks {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && ![string match clksram* [$inst getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $nets $sinks]
+}
+
+proc clock_candidates {nets} {
+  set candidates {}
+  foreach net $nets {
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL"} {
+      set time 0.0
+      set location [[lindex [$net getBTerms] 0] getFirstPinLocation]
+    } else {
+      set time [get_property [clock_sta_pin $driver] arrival_max_rise]
+      set location [[$driver getInst] getLocation]
+    }
+    lappend candidates [list $net $time {*}$location]
+  }
+  return $candidates
+}
+
+# SRAM CLOCK BUFFERS
+# Each SRAM clock pin gets a buffer of its own beside it, joined to the
+# nearest tree net, so that its long pin wire loads no leaf of the tree.
+proc clock_buffer_srams {root_name pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [clock_tree_walk [$block findNet $root_name]] nets
+  set candidates [clock_candidates $nets]
+  set count 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] - px py
+    set buffer [odb::dbInst_create $block $master "clksram_$count"]
+    set output [odb::dbNet_create $block "clksram_net_$count"]
+    $output setSigType CLOCK
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    set best NULL
+    set best_distance inf
+    foreach candidate $candidates {
+      lassign $candidate net time x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    [$buffer findITerm A] connect $best
+    incr count
+  }
+  puts "clock_buffer_srams: $count SRAM clock pins buffered"
+}
+
+# sram_early: how much earlier than the registers an SRAM is clocked. The
+# SRAMs need about 50 ps of hold at their inputs at every corner, and an
+# earlier clock gives it without hold buffers.
+proc balance_clock_sinks {root_name {sram_early 0.0}} {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  set units [$block getDbUnitsPerMicron]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    lassign [clock_tree_walk $root] nets sinks
+
+    set registers {}
+    set below {}
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[clock_is_register $iterm]} {
+        lappend registers [clock_arrival $iterm]
+        continue
+      }
+      if {[string match clksram* [$inst getName]]} {
+        set delay 0.0
+        foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$pin isInputSignal]} {
+            set delay [expr {[clock_arrival $pin] - [clock_arrival $iterm]}]
+          }
+        }
+        dict set below $iterm [expr {$delay + $sram_early}]
+        continue
+      }
+      if {![string match ICG* $master]} {
+        continue
+      }
+      # Gated registers count toward the mean through their gates.
+      lassign [clock_tree_walk [[$inst findITerm GCLK] getNet]] - gated
+      set arrivals {}
+      foreach sink $gated {
+        if {[clock_is_register $sink]} {
+          lappend arrivals [clock_arrival $sink]
+        }
+      }
+      if {[llength $arrivals]} {
+        dict set below $iterm [expr {[clock_mean $arrivals] - [clock_arrival $iterm]}]
+        lappend registers {*}$arrivals
+      }
+    }
+    set target [clock_mean $registers]
+    set candidates [clock_candidates $nets]
+
+    set moved 0
+    set added {}
+    dict for {iterm delay} $below {
+      set want [expr {$target - $delay}]
+      lassign [$iterm getAvgXY] - px py
+      set current [$iterm getNet]
+      set nearby {}
+      foreach candidate $candidates {
+        lassign $candidate net time x y
+        lappend nearby [list [expr {(abs($x - $px) + abs($y - $py)) / double($units)}] $net $time]
+      }
+      set nearby [lsort -real -index 0 $nearby]
+      set reach [expr {max(40.0, [lindex $nearby 2 0])}]
+      set best $current
+      set best_cost inf
+      set current_cost inf
+      foreach candidate $nearby {
+        lassign $candidate distance net time
+        if {$distance > $reach} {
+          break
+        }
+        set load [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+        set cost [expr {abs($time - $want) + 0.1 * $distance + 4.0 * $load}]
+        if {$net eq $current} {
+          set current_cost [expr {abs($time - $want) + 0.1 * $distance}]
+        }
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best ne $current && $best_cost < $current_cost - 5.0} {
+        $iterm disconnect
+        $iterm connect $best
+        dict incr added $best
+        incr moved
+      }
+    }
+    puts [format "balance_clock_sinks: pass %d, register mean %.1f ps, %d of %d gates and SRAM buffers moved" \
+      $pass $target $moved [dict size $below]]
+  }
+}
