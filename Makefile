@@ -71,6 +71,28 @@ handoff: layout
 clean:
 	rm -rf build/*
 
+# SIGN-OFF
+# Every level is built to GDS, judged whole by signoff in both modes at every
+# corner, and checked by our own scripts. Every step runs, and the target
+# fails at the end if any did.
+OWN_CHECKS := scan xcheck flat-timing \
+  utilization-analyzer utilization-capture \
+  vt-analyzer vt-capture vt-pangolin \
+  clocks-analyzer clocks-capture clocks-pangolin \
+  check-analyzer check-capture check-pangolin
+signoff: handoff
+	failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff:$$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check STAGE=final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 # OWN CHECKS
+include tb/scan/scan.mk tb/xcheck/xcheck.mk flow/checks/checks.mk
+
 vt-%:
 	ODB=build/$*/$(or $(STAGE),placed).odb openroad -no_init -exit flow/check_vt.tcl

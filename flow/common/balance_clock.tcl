@@ -3,9 +3,8 @@
 # size of the branch below them, so a gated register can arrive 100 ps after
 # the free ones. After the tree is built, each clock gate and SRAM clock
 # buffer is moved to the tree net whose arrival, plus the delay below the
-# pin, best meets the registers' mean arrival. Only nets driven within 40 um
-# (or the three nearest) are taken, since a longer wire adds delay that the
-# choice cannot see. A move costs 0.1 ps per um and 4 ps for each pin already
+# pin and an estimate of the new wire's delay, best meets the registers' mean
+# arrival. A move also costs 0.05 ps per um and 4 ps for each pin already
 # moved onto the net.
 
 proc clock_net_driver {net} {
@@ -119,7 +118,9 @@ proc clock_buffer_srams {root_name pins} {
 # sram_early: how much earlier than the registers an SRAM is clocked. The
 # SRAMs need about 50 ps of hold at their inputs at every corner, and an
 # earlier clock gives it without hold buffers.
-proc balance_clock_sinks {root_name {sram_early 0.0}} {
+proc balance_clock_sinks {root_name {sram_early 0.0} {verbose 0}} {
+  # Wire delay beyond 20 um, at the slow corner, in ps per um.
+  set wire_delay 0.3
   set block [ord::get_db_block]
   set root [$block findNet $root_name]
   set units [$block getDbUnitsPerMicron]
@@ -171,30 +172,28 @@ proc balance_clock_sinks {root_name {sram_early 0.0}} {
       set want [expr {$target - $delay}]
       lassign [$iterm getAvgXY] - px py
       set current [$iterm getNet]
-      set nearby {}
-      foreach candidate $candidates {
-        lassign $candidate net time x y
-        lappend nearby [list [expr {(abs($x - $px) + abs($y - $py)) / double($units)}] $net $time]
-      }
-      set nearby [lsort -real -index 0 $nearby]
-      set reach [expr {max(40.0, [lindex $nearby 2 0])}]
       set best $current
       set best_cost inf
       set current_cost inf
-      foreach candidate $nearby {
-        lassign $candidate distance net time
-        if {$distance > $reach} {
-          break
-        }
+      foreach candidate $candidates {
+        lassign $candidate net time x y
+        set distance [expr {(abs($x - $px) + abs($y - $py)) / double($units)}]
         set load [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
-        set cost [expr {abs($time - $want) + 0.1 * $distance + 4.0 * $load}]
+        set wire [expr {$wire_delay * max(0.0, $distance - 20.0)}]
+        set error [expr {abs($time + $wire - $want)}]
+        set cost [expr {$error + 0.05 * $distance + 4.0 * $load}]
         if {$net eq $current} {
-          set current_cost [expr {abs($time - $want) + 0.1 * $distance}]
+          set current_cost [expr {$error + 0.05 * $distance}]
         }
         if {$cost < $best_cost} {
           set best $net
           set best_cost $cost
+          set best_error $error
         }
+      }
+      if {$verbose} {
+        puts [format "balance_clock_sinks: %s want %.1f, on %s (cost %.1f), best %s (cost %.1f)" \
+          [[$iterm getInst] getName] $want [$current getName] $current_cost [$best getName] $best_cost]
       }
       if {$best ne $current && $best_cost < $current_cost - 5.0} {
         $iterm disconnect

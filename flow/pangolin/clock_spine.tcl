@@ -80,4 +80,4 @@ set names {}
 foreach net $clock_nets {
   lappend names [$net getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets $names]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names " "]]

@@ -10,6 +10,8 @@ ANALYZER_VIEWS ?= build/analyzer/views
 CAPTURE_VIEWS ?= build/capture/views
 export ADDITIONAL_LEFS += $(ANALYZER_VIEWS)/analyzer.lef $(CAPTURE_VIEWS)/capture.lef
 export ADDITIONAL_LIBS = $(ANALYZER_VIEWS)/analyzer_slow.lib $(CAPTURE_VIEWS)/capture_slow.lib
+export ADDITIONAL_GDS += build/analyzer/final.gds build/capture/final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 export VERILOG_FILES = rtl/pangolin_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))

@@ -77,7 +77,8 @@ proc delay_branch {name loads net target insertion} {
     set buffer_name clk_delay_${name}_$count
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set loads [list [[[ord::get_db_block] findInst $buffer_name] findITerm A]]
+    set inserted [[clock_net_driver [[lindex $loads 0] getNet]] getInst]
+    set loads [list [$inserted findITerm A]]
     estimate_parasitics -placement
     incr count
     if {$count > 40} {
