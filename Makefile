@@ -3,7 +3,7 @@ NUM_CORES ?= 4
 SIGNOFF_CORES ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci lock model cases bench function early layout handoff signoff clean
+.PHONY: all ci lock model cases bench function early layout handoff signoff power-sources clean
 
 all: handoff
 
@@ -75,7 +75,7 @@ clean:
 # Every level is built to GDS, judged whole by signoff in both modes at every
 # corner, and checked by our own scripts. Every step runs, and the target
 # fails at the end if any did.
-OWN_CHECKS := scan xcheck flat-timing \
+OWN_CHECKS := power-sources scan xcheck flat-timing \
   utilization-analyzer utilization-capture \
   vt-analyzer vt-capture vt-pangolin \
   clocks-analyzer clocks-capture clocks-pangolin \
@@ -92,6 +92,10 @@ signoff: handoff
 	echo "make signoff: every step passed"
 
 # OWN CHECKS
+# The committed feed points must be those that the top's grid gives today.
+power-sources:
+	diff signoff/pangolin_power.toml build/pangolin/power_sources.toml
+
 include tb/scan/scan.mk tb/xcheck/xcheck.mk flow/checks/checks.mk
 
 vt-%:

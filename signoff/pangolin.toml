@@ -1,4 +1,4 @@
-include = "signoff/pangolin.limits.toml"
+include = ["signoff/pangolin.limits.toml", "signoff/pangolin_power.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 

@@ -42,6 +42,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# FILL
+# Repair takes SLVT cells, whose rows need SLVT fill.
+export FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),$(FILL_CELLS_T)))
+
 # PLACEMENT
 # Buffers inserted by placement and repair get their supplies here.
 export POST_DETAIL_PLACE_TCL = flow/common/post_place.tcl

@@ -10,7 +10,7 @@ set m9 [[[ord::get_db] getTech] findLayer M9]
 set bump_pitch 50.0
 set bump_points {-8 -4 0 4 8}
 
-set lines {"\[power\]"}
+set lines {"# Written by flow/pangolin/feeds.tcl from the top's M9 straps." "\[power\]"}
 foreach {net_name first} {VDD 25.0 VSS 50.0} {
     set points {}
     foreach swire [[$block findNet $net_name] getSWires] {

@@ -9,9 +9,10 @@ balance_clock_sinks clk
 balance_clock_sinks aclk
 
 # PARTITION INSERTION DELAYS
-# Each partition's slow view gives the early and late insertion delays of its
-# registers as the clk pin's min and max_clock_tree_path. Their midpoint
-# stands for the registers' mean arrival.
+# Each partition's slow view gives the late insertion delay of its registers
+# as the clk pin's max_clock_tree_path, which stands for their arrival. The
+# early one (min_clock_tree_path) is the SRAMs' clock pins, which are clocked
+# ahead of the registers by design.
 proc view_insertion {master} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[file tail $file] ne "${master}_slow.lib"} {
@@ -19,19 +20,14 @@ proc view_insertion {master} {
     }
     set text [read [set channel [open $file]]]
     close $channel
-    set values {}
-    foreach kind {min max} {
-      set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
-      if {[regexp $pattern $text -> value]} {
-        lappend values $value
-      }
-    }
-    if {[llength $values] == 2} {
-      return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {[regexp $pattern $text -> value]} {
+      return $value
     }
   }
-  error "no clock tree paths for $master in SLOW_LIB_FILES"
+  error "no max_clock_tree_path for $master in SLOW_LIB_FILES"
 }
+
 set insertion {}
 foreach master {analyzer capture} {
   dict set insertion $master [view_insertion $master]
