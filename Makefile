@@ -67,6 +67,9 @@ handoff: layout
 	  cp build/$$level/final.sdc $(HANDOFF)/$$level/$$level.sdc && \
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
 	done
+	cp constraints/pangolin_func.sdc constraints/pangolin_shift.sdc constraints/partition.tcl $(HANDOFF)/pangolin/
+	tclsh tb/scan/trace_chains.tcl pangolin 24 $(HANDOFF)/pangolin/scan_chains.txt \
+	  build/pangolin/final.v build/analyzer/final.v build/capture/final.v
 
 clean:
 	rm -rf build/*

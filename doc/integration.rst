@@ -102,7 +102,7 @@ Scan
 - The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, four for each analyzer, four for the capture and four for the top. Chain 23 is on ``aclk`` and the others on ``clk``. The assignment of chains is given in the Pangolin-TSP interface, section Top ports.
 - Shift runs at 5 ns (200 MHz) with ``scan_en`` high. ``scan_mode`` is held high throughout test. ``scan_en`` also opens every clock gate.
 - The scan flops have an inverting output only, so each chain inverts its data once per flop. The hand-off includes the chain list with each chain's length, and a chain of odd length returns its input inverted.
-- The partitions' chains hold 921 to 949 flops (r02), so one load takes about 4.7 us. The top's own four chains are not stitched yet and can lengthen that.
+- The partitions' chains hold 921 to 949 flops and the top's 942, 942 and 943, with 96 on the ``aclk`` chain (r06, r07), so one load takes about 4.7 us. ``make`` writes the chain list with each chain's length and inversion into the hand-off.
 
 Cross-trigger and timestamp alignment
 -------------------------------------
@@ -125,7 +125,7 @@ Power
 - The block has one supply pair (``VDD``, ``VSS``) and no power domains. Its M8/M9 mesh carries the power, and its supply pins are on that mesh.
 - The chip must feed the mesh at its bump pitch, no coarser than 50 um, over the whole die, with VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's south-west corner. That gives 36 VDD and 32 VSS bumps. The top's flow writes the feed points, and the block's static drop is checked against them.
 - The block's share of the static drop is 2.5% per rail, from the feed points to the cells. The chip's drop up to the feed points is outside it.
-- The highest density is over the ring row along the south edge of the capture (about 2.7 W/mm2 over the macros and their pin channels). The macros draw 64 mW in all at their IR figures. The block's total power will come from the testbench's workload run, which has not run yet.
+- The highest density is over the ring row along the south edge of the capture (about 2.7 W/mm2 over the macros and their pin channels). The macros draw 64 mW in all at their IR figures. The testbench's workload run gave 21.2 mW for each analyzer and 62.9 mW for the capture at TT (r06), most of it in the SRAMs as their Liberty states it.
 
 Hand-off views
 --------------

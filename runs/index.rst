@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per level and stage that a recorded run reached. Slack is at SS for setup and FF for hold, in the func mode, with 5% derates, ideal clocks before the tree and no parasitics before routing. Area is the standard cells and macros that the placer reports.
+One row per level and stage that a recorded run reached. Slack is at SS for setup and FF for hold, in the func mode, with 5% derates, ideal clocks before the tree and no parasitics before routing. From r06 on, slack and area are sign-off's, on extracted parasitics and propagated clocks. Area is the standard cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,33 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - not routed
      - 75,136 (partitions included)
      -
+   * - r06
+     - 26ee102
+     - analyzer
+     - GDS, whole sign-off
+     - +28.3
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 5,864 (4,074 cells, 1,790 SRAM)
+     - 50.4%
+   * - r06
+     - 26ee102
+     - capture
+     - GDS, whole sign-off
+     - -35.2
+     - -752.8
+     - -1.8
+     - 0
+     - 0
+     - 12,109 (2,980 cells, 9,129 SRAM)
+     - 51.5%
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 963a448, the last commit that changed ``rtl/``. The first routed runs (r06, r07) called for no RTL change: their misses are in the clock trees, hold repair, buffering and outlines. A later RTL change needs a reason from a report, a review or a failing test, and is recorded here.
 
 Records
 -------
@@ -102,3 +129,5 @@ Records
 - r02_partitions_placed.rst: both partitions placed at 1041.667 ps from a clean checkout.
 - r03_top_placed.rst: the partitions' views, the supply and scan-enable fixes, and the top placed on them.
 - r04_bench_and_mutants.rst: the testbench's figures, the faults it found, and the mutation check at every level.
+- r05_clock_trees.rst: the partitions' clock trees, the clock-gate and SRAM balancing, and the hold buffers that remain.
+- r06_partitions_routed.rst: both partitions routed to GDS and signed off whole, with the capture's pin move and the fill fix.

@@ -23,7 +23,7 @@ proc middle {span} {
 
 # ROOT AND SPINE
 set clock_net [$block findNet clk]
-set root [place_clock_buffer $block BUFx24_ASAP7_75t_L clk_spine_root $vc_middle [expr {[middle $north_band] + 6.0}]]
+set root [place_clock_buffer $block BUFx24_ASAP7_75t_L clk_spine_driver $vc_middle [expr {[middle $north_band] + 6.0}]]
 set spine [odb::dbNet_create $block clk_spine]
 $spine setSigType CLOCK
 [$root findITerm Y] connect $spine
@@ -36,7 +36,7 @@ set taps [dict create \
   south [middle $south_band_span]]
 set tap_nets {}
 dict for {name y} $taps {
-  set tap [place_clock_buffer $block BUFx12_ASAP7_75t_L clk_tap_$name $vc_middle $y]
+  set tap [place_clock_buffer $block BUFx12_ASAP7_75t_L clk_tap_buffer_$name $vc_middle $y]
   [$tap findITerm A] connect $spine
   set net [odb::dbNet_create $block clk_tap_$name]
   $net setSigType CLOCK

@@ -94,7 +94,7 @@ foreach name {north channel_1 channel_2 south} {
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
 foreach name {north channel_1 channel_2 south} {
-  set tap [$block findInst clk_tap_$name]
+  set tap [$block findInst clk_tap_buffer_$name]
   delay_branch $name [list [$tap findITerm A]] [$block findNet clk_tap_$name] $target $insertion
 }
 

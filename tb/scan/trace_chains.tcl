@@ -284,6 +284,9 @@ proc index_module {module} {
       }
     } elseif {[regexp {^SDF} $master]} {
       set drivers($module,[lindex [dict get $pins QN] 0]) [list flop $instance]
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && ![dict exists $pins Y]} {
+      # The clock tree's dummy loads have no output.
+      continue
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set drivers($module,[lindex [dict get $pins Y] 0]) [list buffer $instance]
     } elseif {[regexp {^INV} $master]} {

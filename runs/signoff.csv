@@ -1,0 +1,39 @@
+name,figure,value
+analyzer,bench_cycles,39266
+analyzer,bench_event_latency_cycles,9
+analyzer,bench_ring_bits_per_cycle,384
+analyzer,bench_samples_per_cycle,8
+analyzer,bench_stim_latency_cycles,2
+analyzer,bench_traffic_end_ns,40282
+analyzer,bench_traffic_start_ns,32948
+analyzer,cell_area_um2,4074.19
+analyzer,core_area_um2,11711.3
+analyzer,die_area_um2,12186.2
+analyzer,excepted_endpoints,0
+analyzer,exceptions,2
+analyzer,hold_slack_ns,0.003275
+analyzer,period_ns,1.04167
+analyzer,power_mw,21.2075
+analyzer,setup_slack_ns,0.028271
+analyzer,synth_cells,25994
+analyzer,timed_endpoints,16228
+analyzer,wire_length_um,153726
+capture,bench_cycles,39266
+capture,bench_event_latency_cycles,9
+capture,bench_ring_bits_per_cycle,384
+capture,bench_samples_per_cycle,8
+capture,bench_stim_latency_cycles,2
+capture,bench_traffic_end_ns,40282
+capture,bench_traffic_start_ns,32948
+capture,cell_area_um2,2980.24
+capture,core_area_um2,23735.1
+capture,die_area_um2,24416.3
+capture,excepted_endpoints,0
+capture,exceptions,2
+capture,hold_slack_ns,-0.001824
+capture,period_ns,1.04167
+capture,power_mw,62.9214
+capture,setup_slack_ns,-0.035247
+capture,synth_cells,15657
+capture,timed_endpoints,17500
+capture,wire_length_um,175986

@@ -2,42 +2,43 @@
 
 Pangolin-TSP is a sample trigger and spectral pre-processor for four converters under test, built in ASAP7. Each converter delivers eight 12-bit samples every cycle. Four hardened `analyzer` partitions measure them (windowed statistics, a coherent I/Q tone correlator, step-glitch and limit detection, a missing-code map), and one `capture` partition runs a four-stage trigger sequencer, checks the tone magnitudes and keeps a pre/post-trigger ring of all four streams and an event log. The top, `pangolin`, distributes the samples, carries an AXI4-Lite slave and a 512-bit stimulus pass-through. The base revision is to sign off at 960 MHz (SS, 0.63 V, 100 C) and a timing ECO on the signed-off database is to take it to 1.0 GHz.
 
-![Top level after placement](runs/img/pangolin_placed.png)
+![Top level, routed](runs/img/pangolin_routed.png)
 
-The design is **not signed off**. Every level is placed at the base clock. Clock trees, routing, GDS and the whole sign-off run are the next milestone, and every open item is listed in `signoff/pending`.
+The design is **not signed off**. Every level has been routed to GDS once at the base clock and judged whole by `signoff run` in both modes and at every corner (runs r06 and r07). Each miss of those runs and of our own scripts stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448: later RTL changes need a reason from a report, a review or a failing test.
 
 Closed so far:
-- the specification (`doc/interface.rst`, `doc/plan.rst`) and the review table (`doc/design_review.rst`);
-- the reference model and the testbench's cases, and the full-size RTL of all three levels, with `LIMIT_PAIRS = 2`;
-- the testbench's eleven runs, passing at every level, and the mutation check, passing at every level;
-- constraints in both modes at every level, and every level placed at 1041.667 ps with positive setup slack at SS.
+- the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
+- the full-size RTL of all three levels, with `LIMIT_PAIRS = 2`, and the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, all passing at every level and in CI;
+- constraints in both modes at every level, scan chains stitched by location at every level (24 chains), clock trees, routing, fill and GDS at every level, and the partitions' views written from their final databases, one corner a session;
+- our own checks, run by `make signoff`: scan shift simulation through every chain, a four-state reset simulation in Icarus, flat timing across the levels, utilization, SLVT share, clock skew and insertion delay, the floorplan and scan check, and the committed power feed points.
 
-Open:
-- clock trees, routing, GDS, extraction, power, IR drop and the whole `signoff run` at every level;
-- the partitions' views written from final databases, and the top's own scan chains;
-- coverage, which joins CI at RTL freeze;
-- five mutants that survive the draw and that we believe no test at the ports can show (`runs/r04_bench_and_mutants.rst` gives each reason);
-- the capture's outline, which leaves a pocket of 23.6 x 130.7 um east of it in the top.
+Open (details in `signoff/pending` and the run records):
+- the analyzer's slew on 12 data pins;
+- the capture's setup misses on its tone inputs, a scan hold miss, its port register skew, clock pin slew and register skew;
+- the top's misses of its first whole run (r07);
+- five mutants that survive the draw and that we believe no test at the ports can show (`runs/r04_bench_and_mutants.rst` gives each reason).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, base | 1041.667 ps at SS | placed setup WNS: analyzer +57.0 ps, capture +153.7 ps, top +183.0 ps (ideal clocks, no parasitics); not routed | r03 |
+| core clock, base | 1041.667 ps at SS | sign-off setup WNS: analyzer +28.3 ps, capture -35.2 ps, top TOP_SETUP | r06, r07 |
+| hold | no miss at any corner | sign-off hold WNS: analyzer +3.3 ps, capture -1.8 ps, top TOP_HOLD | r06, r07 |
 | core clock, ECO | 1000 ps at SS | not run | |
-| throughput | 8 samples per converter per cycle | 8 | bench `workload`, r04, commit a4b84d8 |
-| ring write rate | 384 bits per cycle | 384 | bench `workload`, r04, commit a4b84d8 |
-| event latency | at most 12 cycles | 9 | bench `workload`, r04, commit a4b84d8 |
-| stimulus pass-through | exactly 2 cycles | 2 | bench `workload`, r04, commit a4b84d8 |
-| analyzer cells | estimate 24,000, ceiling 48,000 | 25,996 synthesized, 26,924 placed | r01, r02 |
-| capture cells | estimate 18,000, ceiling 36,000 | 15,664 synthesized, 20,371 placed | r02 |
-| top's own cells | estimate 11,000, ceiling 22,000 | 6,395 synthesized, 19,707 placed (taps included) | r01, r03 |
-| utilization, routed | analyzer 53%, capture 52% | placed 48.1% and 49.7%, projected routed 52.8% and 52.3% | r03 |
-| SLVT share | at most 35% per level | 0.0% at every level, placed | r03 |
-| static IR drop | 2.5% per rail (0.8% per partition, 1.7% top) | not run | |
-| layers | partitions M1 to M5, top to M7, M8 and M9 power | as configured | r02, r03 |
+| throughput | 8 samples per converter per cycle | 8 | bench `workload`, r04; repeated by every sign-off run of r06 |
+| ring write rate | 384 bits per cycle | 384 | bench `workload`, r04 |
+| event latency | at most 12 cycles | 9 | bench `workload`, r04 |
+| stimulus pass-through | exactly 2 cycles | 2 | bench `workload`, r04 |
+| analyzer cells | estimate 24,000, ceiling 48,000 | 25,994 synthesized, 27,833 routed | r06 |
+| capture cells | estimate 18,000, ceiling 36,000 | 15,657 synthesized, 20,295 routed | r06 |
+| top's own cells | estimate 11,000, ceiling 22,000 | TOP_CELLS | r07 |
+| utilization, routed | analyzer 53%, capture 52% | 50.4% and 51.5% | r06 |
+| SLVT share | at most 35% per level | 0.3% at every level, routed | r06, r07 |
+| static IR drop | 2.5% per rail (0.8% per partition, 1.7% top) | analyzer 0.71%, capture 0.79%, top TOP_IR | r06, r07 |
+| power, workload | | analyzer 21.2 mW, capture 62.9 mW, top TOP_POWER (TT, SRAM power from their Liberty, an estimate) | r06, r07 |
+| layers | partitions M1 to M5, top to M7, M8 and M9 power | as routed, checked by sign-off's routing check | r06, r07 |
 
-The figures come from the runs recorded in `runs/` (table in `runs/index.rst`), each of which names its commit. The placement figures are from commit d18f92b.
+The figures come from the runs recorded in `runs/` (table in `runs/index.rst`), each of which names its commit. The partitions' sign-off figures are from commit 26ee102 and the top's from commit TOP_COMMIT. Timing and power that involve the SRAMs rest on their typical-only views and are estimates.
 
 ## Layout of the repository
 
@@ -59,4 +60,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     bash .ci/run
 
-which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 19 minutes from a clean clone of commit f87e9ab. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages.
+which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 25 minutes from a clean clone of commit 26ee102 on a machine busy with two routing runs.
+
+`make` builds every level to GDS and collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the scan chain list) in `build/handoff/`. `make signoff` does the same and then runs `signoff run` whole on every level and our own checks, and fails at the end if any of them failed. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages.
+
+Our own checks stand where `signoff` measures nothing: `make scan` (shift through every chain of every level on the final netlists, Icarus with cell models generated from the kit's Liberty), `make xcheck` (four-state reset simulation of the RTL top in Icarus), `make flat-timing` (OpenSTA on all three final netlists with each level's SPEF, both modes, three corners), `make utilization-LEVEL`, `make vt-LEVEL`, `make clocks-LEVEL`, `make check-LEVEL` and `make power-sources`. Each was seen to fail once on a bad input.
