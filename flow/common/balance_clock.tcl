@@ -65,18 +65,26 @@ proc clock_tree_walk {root} {
   return [list $nets $sinks]
 }
 
+# Each candidate net is reached at its driver and at the tree buffers that
+# it feeds, so a spine counts as near every tap along it.
 proc clock_candidates {nets} {
   set candidates {}
   foreach net $nets {
     set driver [clock_net_driver $net]
     if {$driver eq "NULL"} {
       set time 0.0
-      set location [[lindex [$net getBTerms] 0] getFirstPinLocation]
+      set points [list [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2]]
     } else {
       set time [get_property [clock_sta_pin $driver] arrival_max_rise]
-      set location [[$driver getInst] getLocation]
+      set points [list [[$driver getInst] getLocation]]
     }
-    lappend candidates [list $net $time {*}$location]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend points [$inst getLocation]
+      }
+    }
+    lappend candidates [list $net $time $points]
   }
   return $candidates
 }
@@ -102,11 +110,14 @@ proc clock_buffer_srams {root_name pins} {
     set best NULL
     set best_distance inf
     foreach candidate $candidates {
-      lassign $candidate net time x y
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      lassign $candidate net time points
+      foreach point $points {
+        lassign $point x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
     [$buffer findITerm A] connect $best
@@ -117,8 +128,10 @@ proc clock_buffer_srams {root_name pins} {
 
 # sram_early: how much earlier than the registers an SRAM is clocked. The
 # SRAMs need about 50 ps of hold at their inputs at every corner, and an
-# earlier clock gives it without hold buffers.
-proc balance_clock_sinks {root_name {sram_early 0.0} {verbose 0}} {
+# earlier clock gives it without hold buffers. blocks: {master insertion}
+# of hardened blocks, whose clock pins move like the gates' with their own
+# insertion delay below them.
+proc balance_clock_sinks {root_name {sram_early 0.0} {verbose 0} {blocks {}}} {
   # Wire delay beyond 20 um, at the slow corner, in ps per um.
   set wire_delay 0.3
   set block [ord::get_db_block]
@@ -135,6 +148,10 @@ proc balance_clock_sinks {root_name {sram_early 0.0} {verbose 0}} {
       set master [[$inst getMaster] getName]
       if {[clock_is_register $iterm]} {
         lappend registers [clock_arrival $iterm]
+        continue
+      }
+      if {[dict exists $blocks $master]} {
+        dict set below $iterm [dict get $blocks $master]
         continue
       }
       if {[string match clksram* [$inst getName]]} {
@@ -176,8 +193,12 @@ proc balance_clock_sinks {root_name {sram_early 0.0} {verbose 0}} {
       set best_cost inf
       set current_cost inf
       foreach candidate $candidates {
-        lassign $candidate net time x y
-        set distance [expr {(abs($x - $px) + abs($y - $py)) / double($units)}]
+        lassign $candidate net time points
+        set distance inf
+        foreach point $points {
+          lassign $point x y
+          set distance [expr {min($distance, (abs($x - $px) + abs($y - $py)) / double($units))}]
+        }
         set load [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
         set wire [expr {$wire_delay * max(0.0, $distance - 20.0)}]
         set error [expr {abs($time + $wire - $want)}]

@@ -1,11 +1,11 @@
 # CLOCK SPINE
 # One BUFx24 in the north band above the vertical channel drives a spine down
 # the channel. Tap buffers on the spine, in the north band, channel 1,
-# channel 2 and the south band, each drive the sinks nearest to them, and the
-# tree builder builds the branches below the taps only. The partitions' clk
-# pins hang on the taps of the bands and channels that they face, so the tree
-# builder balances each partition's insertion delay (its view's clock tree
-# path) against the registers of its tap.
+# channel 2 and the south band, each drive the top's sinks nearest to them,
+# and the tree builder builds the branches below the taps only. The
+# partitions' clk pins hang on the spine itself, since the tree builder takes
+# no account of their insertion delays; post_cts.tcl delays each of them to
+# the top's registers.
 source flow/pangolin/geometry.tcl
 set block [ord::get_db_block]
 set vc_middle [expr {($vc_left + $vc_right) / 2}]
@@ -47,6 +47,12 @@ dict for {name y} $taps {
 # SINKS TO TAPS
 set counts {}
 foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm disconnect
+    $iterm connect $spine
+    dict incr counts spine
+    continue
+  }
   lassign [$iterm getAvgXY] - x y
   set y [ord::dbu_to_microns $y]
   set best {}
@@ -63,7 +69,7 @@ foreach iterm [$clock_net getITerms] {
 }
 [$root findITerm A] connect $clock_net
 dict for {name count} $counts {
-  puts "clock_spine: tap $name drives $count sinks"
+  puts "clock_spine: $name drives $count sinks"
 }
 
 # TREE BUILDER NETS

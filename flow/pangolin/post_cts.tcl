@@ -4,10 +4,6 @@ read_sdc $::env(FUNC_SDC)
 source flow/common/balance_clock.tcl
 set block [ord::get_db_block]
 
-# CLOCK GATES
-balance_clock_sinks clk
-balance_clock_sinks aclk
-
 # PARTITION INSERTION DELAYS
 # Each partition's slow view gives the late insertion delay of its registers
 # as the clk pin's max_clock_tree_path, which stands for their arrival. The
@@ -33,6 +29,10 @@ foreach master {analyzer capture} {
   dict set insertion $master [view_insertion $master]
   puts "post_cts: $master insertion delay [dict get $insertion $master] ps from its view"
 }
+
+# CLOCK GATES
+balance_clock_sinks clk
+balance_clock_sinks aclk
 
 # The mean arrival at the registers below a net, where a partition counts
 # with its insertion delay added to its clk pin.
@@ -60,12 +60,16 @@ proc sink_mean {net insertion} {
 # DELAY AHEAD OF A BRANCH
 # Buffers go in one at a time ahead of the load pins until the branch's mean
 # arrival comes within 8 ps of the target.
-proc delay_branch {name loads net target insertion} {
+proc block_arrival {pin insertion} {
+  set master [[[$pin getInst] getMaster] getName]
+  expr {[clock_arrival $pin] + [dict get $insertion $master]}
+}
+
+proc delay_branch {name loads measure target} {
   set count 0
-  set inst [[lindex $loads 0] getInst]
-  lassign [$inst getLocation] x y
+  lassign [[lindex $loads 0] getAvgXY] - x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  while {[set mean [sink_mean $net $insertion]] < $target - 8.0} {
+  while {[set mean [{*}$measure]] < $target - 8.0} {
     set pins {}
     foreach iterm $loads {
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -84,18 +88,34 @@ proc delay_branch {name loads net target insertion} {
   puts [format "post_cts: branch %s at %.1f ps after %d delay buffers, target %.1f ps" $name $mean $count $target]
 }
 
-# TAPS
-# Every tap's branch is brought to the latest tap's mean arrival.
+# TAPS AND PARTITIONS
+# Every tap's registers and every partition's registers (its clk pin on the
+# spine plus its insertion delay) are brought to the latest of them, by delay
+# buffers ahead of each tap and of each partition's clk pin.
 estimate_parasitics -placement
 set means {}
 foreach name {north channel_1 channel_2 south} {
   dict set means $name [sink_mean [$block findNet clk_tap_$name] $insertion]
   puts [format "post_cts: tap %s mean arrival %.1f ps" $name [dict get $means $name]]
 }
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $insertion $master]} {
+    set pin [$inst findITerm clk]
+    dict set partitions [$inst getName] $pin
+    set arrival [expr {[clock_arrival $pin] + [dict get $insertion $master]}]
+    dict set means [$inst getName] $arrival
+    puts [format "post_cts: %s registers at %.1f ps" [$inst getName] $arrival]
+  }
+}
 set target [tcl::mathfunc::max {*}[dict values $means]]
 foreach name {north channel_1 channel_2 south} {
   set tap [$block findInst clk_tap_buffer_$name]
-  delay_branch $name [list [$tap findITerm A]] [$block findNet clk_tap_$name] $target $insertion
+  delay_branch $name [list [$tap findITerm A]] [list sink_mean [$block findNet clk_tap_$name] $insertion] $target
+}
+dict for {name pin} $partitions {
+  delay_branch $name [list $pin] [list block_arrival $pin $insertion] $target
 }
 
 # ACLK
@@ -106,7 +126,7 @@ set aclk_loads {}
 foreach iterm [$aclk_net getITerms] {
   lappend aclk_loads $iterm
 }
-delay_branch aclk $aclk_loads $aclk_net $target $insertion
+delay_branch aclk $aclk_loads [list sink_mean $aclk_net $insertion] $target
 
 # TIMING REPAIR
 estimate_parasitics -placement
