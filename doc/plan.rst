@@ -229,8 +229,8 @@ Clocks
 - The SDC clocks take the port names. ``aclk`` runs at half the frequency of ``clk`` with rising edges aligned, and it comes from the same source outside the block.
 - We time the two clocks as synchronous, with no clock groups and no synchronizers between them, and the top's sign-off configuration lists them as related clocks. A crossing path gets one ``clk`` period, because every other ``clk`` edge has an ``aclk`` edge on it.
 - The integration requirement allows the two clocks 20 ps of skew at the pins either way. We add those 20 ps to the setup and hold uncertainty between the two clocks, which gives the figures in the table.
-- At the top, one BUFx24 in the north band above the vertical channel drives a spine down that channel. Tap buffers on the spine in the north band, channel 1, channel 2 and the south band each drive the sinks nearest to them, and the tree builder builds only the branches below the taps. Each partition's ``clk`` pin hangs on the tap of the band or channel that it faces, so the tree builder balances the insertion delay that the partition's view gives (its ``clk`` pin's clock tree path) against the registers of that tap.
-- After the tree, delay buffers ahead of the earlier taps bring every tap's registers to the latest tap's mean arrival, with each partition counted at its view's late insertion delay (the early one is the SRAMs' clock pins, clocked ahead by design). Flat timing across the levels checks the result.
+- At the top, one BUFx24 in the north band above the vertical channel drives a spine down that channel. Tap buffers on the spine in the north band, channel 1, channel 2 and the south band each drive the top's sinks nearest to them, and the tree builder builds only the branches below the taps. The partitions' ``clk`` pins hang on the spine itself, since the tree builder takes no account of a partition's insertion delay (r07).
+- After the tree, delay buffers ahead of each tap and each partition pin bring every branch to the latest one's mean arrival, with each partition counted at its pin's arrival plus its view's late insertion delay (the early one is the SRAMs' clock pins, clocked ahead by design). Flat timing across the levels checks the result.
 - Delay buffers ahead of the ``aclk`` tree bring its registers to the same mean arrival, so crossing paths see only the mismatch of the two trees and the pin skew.
 - Inside each partition, the tree builder puts every clock gate on one level of the tree whatever the size of its branch, which left gated registers up to 100 ps from the free ones in the first capture tree. After the tree, each clock gate is moved to the tree net whose arrival, plus the delay of its own branch, best meets the registers' mean arrival.
 - The SRAM clock pins are taken off the tree builder and each gets a buffer of its own beside the macro, which joins the tree 100 ps ahead of the registers' mean. The macros need 50 ps of hold at their inputs at every corner, and the earlier clock gives most of it without hold buffers. Their read paths lose the same 100 ps.

@@ -116,6 +116,17 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 0
      - 12,109 (2,980 cells, 9,129 SRAM)
      - 51.5%
+   * - r07
+     - b016ffd
+     - pangolin
+     - GDS, whole sign-off
+     - -58.7
+     - -381.9
+     - -52.9
+     - 0
+     - 308 (two rules)
+     - 75,368 (2,207 top cells, 73,161 partitions)
+     - 76.3% (partitions included)
 
 RTL freeze
 ----------
@@ -131,3 +142,4 @@ Records
 - r04_bench_and_mutants.rst: the testbench's figures, the faults it found, and the mutation check at every level.
 - r05_clock_trees.rst: the partitions' clock trees, the clock-gate and SRAM balancing, and the hold buffers that remain.
 - r06_partitions_routed.rst: both partitions routed to GDS and signed off whole, with the capture's pin move and the fill fix.
+- r07_top_routed.rst: the top routed on the partitions' final views, the spine and delay balancing of the partitions, flat timing, and the grid faults found by its first IR and DRC runs.

@@ -65,7 +65,7 @@ Verdicts: both SIGNOFF FAIL, because the pending list still named every check as
 
 The capture's setup misses are on ``tone_*`` inputs into the tone hold registers. On the worst, hold repair left two HB4xp67 delay cells ahead of the input buffer (271 ps at SS), which the input's 35% of the period inside the partition cannot carry. The register's clock arrives at 361 ps, next to the mean. The IR figures are estimates, since the SRAMs' power is only what their Liberty states. Both IR drops are within their 0.8% shares, the capture by 0.01 points with the ring row at the edge of its share as the plan review's R6 case expected.
 
-Not run: the own scripts on these databases (they run from ``make signoff``, after the top).
+Our own scripts on these databases are reported with the top's in r07.
 
 .. image:: img/analyzer_routed.png
 

@@ -49,14 +49,16 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and each passes a two-stage synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in test mode the reset pins drive the resets directly, under tester control"
+# Shift only moves the scan chains, and sign-off searches no crossing in it,
+# so the reset pins' direct path in test mode needs no entry.
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "the interface ignores byte address bits [1:0], since every register is 32 bits wide, and accepts and ignores awprot and arprot"

@@ -15,15 +15,16 @@ Closed so far:
 Open (details in `signoff/pending` and the run records):
 - the analyzer's slew on 12 data pins;
 - the capture's setup misses on its tone inputs, a scan hold miss, its port register skew, clock pin slew and register skew;
-- the top's misses of its first whole run (r07);
+- the top's misses of its first whole run (r07): setup and hold, port register skew, clock and data slew, the IR drop of a grid fault, and two DRC rules in its grid;
+- flat timing across the levels (setup -104.7 ps, hold -52.9 ps) and the clock skew of the capture and the top, from our own checks;
 - five mutants that survive the draw and that we believe no test at the ports can show (`runs/r04_bench_and_mutants.rst` gives each reason).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, base | 1041.667 ps at SS | sign-off setup WNS: analyzer +28.3 ps, capture -35.2 ps, top TOP_SETUP | r06, r07 |
-| hold | no miss at any corner | sign-off hold WNS: analyzer +3.3 ps, capture -1.8 ps, top TOP_HOLD | r06, r07 |
+| core clock, base | 1041.667 ps at SS | sign-off setup WNS: analyzer +28.3 ps, capture -35.2 ps, top -58.7 ps (flat across the levels -104.7 ps) | r06, r07 |
+| hold | no miss at any corner | sign-off hold WNS: analyzer +3.3 ps, capture -1.8 ps, top -52.9 ps (flat -52.9 ps) | r06, r07 |
 | core clock, ECO | 1000 ps at SS | not run | |
 | throughput | 8 samples per converter per cycle | 8 | bench `workload`, r04; repeated by every sign-off run of r06 |
 | ring write rate | 384 bits per cycle | 384 | bench `workload`, r04 |
@@ -31,14 +32,14 @@ Open (details in `signoff/pending` and the run records):
 | stimulus pass-through | exactly 2 cycles | 2 | bench `workload`, r04 |
 | analyzer cells | estimate 24,000, ceiling 48,000 | 25,994 synthesized, 27,833 routed | r06 |
 | capture cells | estimate 18,000, ceiling 36,000 | 15,657 synthesized, 20,295 routed | r06 |
-| top's own cells | estimate 11,000, ceiling 22,000 | TOP_CELLS | r07 |
+| top's own cells | estimate 11,000, ceiling 22,000 | 6,395 synthesized, 15,123 routed | r07 |
 | utilization, routed | analyzer 53%, capture 52% | 50.4% and 51.5% | r06 |
 | SLVT share | at most 35% per level | 0.3% at every level, routed | r06, r07 |
-| static IR drop | 2.5% per rail (0.8% per partition, 1.7% top) | analyzer 0.71%, capture 0.79%, top TOP_IR | r06, r07 |
-| power, workload | | analyzer 21.2 mW, capture 62.9 mW, top TOP_POWER (TT, SRAM power from their Liberty, an estimate) | r06, r07 |
+| static IR drop | 2.5% per rail (0.8% per partition, 1.7% top) | analyzer 0.71%, capture 0.79%, top 9.1% (VDD) and 25.0% (VSS), a grid fault in the north band | r06, r07 |
+| power, workload | | analyzer 21.2 mW, capture 62.9 mW, top 162.5 mW in all (TT, SRAM power from their Liberty, an estimate) | r06, r07 |
 | layers | partitions M1 to M5, top to M7, M8 and M9 power | as routed, checked by sign-off's routing check | r06, r07 |
 
-The figures come from the runs recorded in `runs/` (table in `runs/index.rst`), each of which names its commit. The partitions' sign-off figures are from commit 26ee102 and the top's from commit TOP_COMMIT. Timing and power that involve the SRAMs rest on their typical-only views and are estimates.
+The figures come from the runs recorded in `runs/` (table in `runs/index.rst`), each of which names its commit. The partitions' sign-off figures are from commit 26ee102 and the top's from commit b016ffd. Timing and power that involve the SRAMs rest on their typical-only views and are estimates.
 
 ## Layout of the repository
 
