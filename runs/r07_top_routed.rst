@@ -104,6 +104,6 @@ Own checks on these databases
 - ``make flat-timing``: fails as above (shift-mode figures from the corrected check, rerun on the same databases).
 - ``make power-sources``: the committed feed points equal those of the grid.
 
-The pending list names each miss with its figure. The configuration also gained an allowance for the ten address and protection inputs that the interface ignores, and lost a crossing entry for shift mode, which sign-off does not search. Both were judged in a run of their own after r07 (``signoff run --only structure,crossings``: both pass).
+The pending list names each miss with its figure. The configuration also gained an allowance for the ten address and protection inputs that the interface ignores, and lost a crossing entry for shift mode, which sign-off does not search. Both were judged in a run of their own (``signoff run --only structure,crossings``: both pass), and then in a second whole run with ``--record``, which wrote the top's row of ``runs/signoff.csv`` and gave the same figures: 23 checks pass, and slack, clocks, electrical, IR, DRC and levels stay open on the rows of ``signoff/pending``.
 
 .. image:: img/pangolin_routed.png

@@ -37,3 +37,23 @@ capture,setup_slack_ns,-0.035247
 capture,synth_cells,15657
 capture,timed_endpoints,17500
 capture,wire_length_um,175986
+pangolin,bench_cycles,39266
+pangolin,bench_event_latency_cycles,9
+pangolin,bench_ring_bits_per_cycle,384
+pangolin,bench_samples_per_cycle,8
+pangolin,bench_stim_latency_cycles,2
+pangolin,bench_traffic_end_ns,40282
+pangolin,bench_traffic_start_ns,32948
+pangolin,cell_area_um2,2207.44
+pangolin,core_area_um2,99088.9
+pangolin,die_area_um2,100538
+pangolin,excepted_endpoints,50
+pangolin,exceptions,12
+pangolin,hold_slack_ns,-0.06157
+pangolin,max_delays_ns,8.125
+pangolin,period_ns,1.04167
+pangolin,power_mw,162.532
+pangolin,setup_slack_ns,-0.058724
+pangolin,synth_cells,6395
+pangolin,timed_endpoints,15440
+pangolin,wire_length_um,532213
