@@ -32,8 +32,8 @@ function:
 
 # FLOW
 # A level's stage targets are in flow/flow.mk: synth, floorplan, place, cts,
-# route, final, views, check, timing, image.
-STAGES := synth floorplan place cts route final views check timing image
+# route, final, close, views, check, timing, image.
+STAGES := synth floorplan place cts route final close views check timing image
 $(foreach stage,$(STAGES),$(eval $(stage)-%: ; $$(MAKE) -f flow/flow.mk LEVEL=$$* NUM_CORES=$$(NUM_CORES) $(stage)))
 
 # CI places both partitions, writes their views for the top's synthesis, and
@@ -47,11 +47,12 @@ ci: lock model cases function early
 
 # LAYOUT
 # The partitions go to GDS first and their views are written from their
-# final databases, one corner a session. The top is then built on them.
+# final databases, one corner a session. The top is then built on them, and
+# its closing round repairs what is left on its routed, extracted database.
 layout:
 	$(MAKE) final-analyzer final-capture
 	$(MAKE) views-analyzer views-capture VIEW_STAGE=final
-	$(MAKE) final-pangolin
+	$(MAKE) close-pangolin
 	$(MAKE) views-pangolin VIEW_STAGE=final
 
 # HAND-OFF VIEWS

@@ -33,7 +33,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # before the constraints, and read again after them because the constraints
 # set the output loads.
 read_start_parasitics
-set eco_period $::env(ECO_PERIOD)
+# The closing round of the base flow leaves ECO_PERIOD empty and keeps the
+# base period.
+if {[info exists ::env(ECO_PERIOD)] && $::env(ECO_PERIOD) ne ""} {
+  set eco_period $::env(ECO_PERIOD)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -65,6 +69,23 @@ foreach net [$block getNets] {
   }
 }
 
+# INCREMENTAL SESSION
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_start_parasitics
+report_slack incremental
+
+# CLOCK BRANCHES
+# The closing round of the base flow may rebalance the clock's branches on
+# the extracted parasitics first (ECO_CLOCK_TCL). The 1.0 GHz round keeps
+# the tree as built.
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  report_slack clocks
+}
+
 # CLOCK TREE
 # Its nets, buffers and gates stay as built. The marks are taken off again
 # before the database is written.
@@ -84,13 +105,14 @@ foreach object $clock_tree {
   $object setDoNotTouch 1
 }
 
-# INCREMENTAL SESSION
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_start_parasitics
-report_slack incremental
+
+# ELECTRICAL REPAIR
+# The closing round repairs slew and capacitance with the flow's margins
+# first, so that timing repair starts from legal transitions.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  report_slack repaired
+}
 
 # THRESHOLD SWAPS
 # Every edit is made inside the incremental session, since the resizer's

@@ -6,18 +6,18 @@ analyzer,bench_samples_per_cycle,8
 analyzer,bench_stim_latency_cycles,2
 analyzer,bench_traffic_end_ns,40282
 analyzer,bench_traffic_start_ns,32948
-analyzer,cell_area_um2,4238.96
+analyzer,cell_area_um2,4259.01
 analyzer,core_area_um2,11175.6
 analyzer,die_area_um2,11639.8
 analyzer,excepted_endpoints,0
 analyzer,exceptions,2
-analyzer,hold_slack_ns,0.011266
+analyzer,hold_slack_ns,0.01088
 analyzer,period_ns,1.04167
-analyzer,power_mw,21.2068
-analyzer,setup_slack_ns,0.038332
+analyzer,power_mw,21.294
+analyzer,setup_slack_ns,0.017005
 analyzer,synth_cells,25994
 analyzer,timed_endpoints,16228
-analyzer,wire_length_um,156026
+analyzer,wire_length_um,159232
 capture,bench_cycles,39266
 capture,bench_event_latency_cycles,9
 capture,bench_ring_bits_per_cycle,384

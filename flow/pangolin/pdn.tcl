@@ -61,19 +61,13 @@ set m9_first [expr {$bump_pitch / 2 - floor(($bump_pitch / 2 - $core_margin - $m
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
     -pitch $m9_pitch -offset [expr {$m9_first - $core_margin}] -starts_with POWER
 
-# M8 straps go in VDD/VSS pairs: one pair over each band and channel, and
-# pairs at most 50 um apart over the partitions, 25 um over the ring row.
+# M8 straps go in VDD/VSS pairs: one pair over each band and channel.
 set m8_spacing 1.0
 set m8_pair [expr {2 * $mesh_width + $m8_spacing}]
-set ring_top [lindex $ring_row 1]
 set mesh_rows [list \
     [list 0 $capture_y 100] \
-    [list $capture_y $ring_top 25] \
-    [list $ring_top [lindex $channel_2 0] 50] \
     [list {*}$channel_2 100] \
-    [list $row_1 [lindex $channel_1 0] 50] \
     [list {*}$channel_1 100] \
-    [list $row_0 [lindex $north_band 0] 50] \
     [list {*}$north_band 100]]
 foreach mesh_row $mesh_rows {
     lassign $mesh_row low high largest
@@ -82,6 +76,47 @@ foreach mesh_row $mesh_rows {
     set offset [expr {$low + ($pitch - $m8_pair + $mesh_width) / 2 - $core_margin}]
     add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $pitch \
         -offset $offset -number_of_straps $count -starts_with POWER
+}
+
+# Over the partitions, sign-off feeds each partition's current to the middle
+# of each of its M5 supply pins, so a pair is centred on the pins' middle
+# line: each rail's stack then lands 1.3 um from that point. The other pairs
+# stand whole pitches from it, 12.5 um over the capture (90 mA) and 20 um
+# over the analyzers (30 mA), which carry the current sideways to the bump
+# columns. Pairs every 25 and 50 um, off the pins' middle, left the capture's
+# node 8.5% (VDD) and 9.5% (VSS) below the supply (r12).
+proc pin_middle {master dbu} {
+    set middles {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M5"} continue
+                lappend middles [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    if {[llength $middles] == 0} { error "[$master getName] has no M5 supply pins" }
+    set middle [lindex $middles 0]
+    foreach other $middles {
+        if {abs($other - $middle) > 0.001} {
+            error "[$master getName]: supply pins with different middles ($middle, $other um)"
+        }
+    }
+    return $middle
+}
+set pin_rows [list \
+    [list $capture_y $capture_height [pin_middle $capture_master $dbu] 12.5] \
+    [list $row_1 $analyzer_height [pin_middle $analyzer_master $dbu] 20.0] \
+    [list $row_0 $analyzer_height [pin_middle $analyzer_master $dbu] 20.0]]
+foreach pin_row $pin_rows {
+    lassign $pin_row low height middle pitch
+    set reach [expr {min($middle, $height - $middle) - $m8_pair / 2 - 1.0}]
+    set side [expr {int(floor($reach / $pitch))}]
+    set first [expr {$low + $middle - $side * $pitch}]
+    set offset [expr {$first - $m8_pair / 2 + $mesh_width / 2 - $core_margin}]
+    add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $pitch \
+        -offset $offset -number_of_straps [expr {2 * $side + 1}] -starts_with POWER
 }
 
 # M6 straps only cross the horizontal bands, so that M6 over the partitions

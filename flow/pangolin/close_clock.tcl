@@ -1,0 +1,145 @@
+# CLOSING ROUND: CLOCK BRANCHES ON EXTRACTED PARASITICS
+# Sourced by eco/eco.tcl (ECO_CLOCK_TCL) inside its incremental session, once
+# the start database's SPEF is read. post_cts.tcl brought the taps, the
+# partitions and aclk to one mean arrival on placement estimates; routed and
+# extracted, the taps of r12 spread from 614 to 743 ps at SS (the west
+# strip's north tap 75 ps early, which failed the port register skew). Here
+# every branch whose registers arrive more than 15 ps before the mean of all
+# of them gets BUFx4 delay buffers ahead of its tap, branch buffer or aclk
+# loads, measured on extracted parasitics for the old nets and placement
+# estimates for the new ones. A late branch is left as it is: the mean then
+# rises to meet it.
+source flow/common/balance_clock.tcl
+set block [ord::get_db_block]
+
+# Registers below a net, through clock gates.
+proc close_arrivals {net} {
+  lassign [clock_tree_walk $net] - sinks
+  set arrivals {}
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {[clock_is_register $iterm]} {
+      lappend arrivals [clock_arrival $iterm]
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend arrivals {*}[close_arrivals [[[$iterm getInst] findITerm GCLK] getNet]]
+    }
+  }
+  return $arrivals
+}
+
+# A partition's registers: its clk pin plus the insertion delay of its slow
+# view (max_clock_tree_path).
+proc close_insertion {master} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[file tail $file] ne "${master}_slow.lib"} {
+      continue
+    }
+    set text [read [set channel [open $file]]]
+    close $channel
+    set pattern {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    if {[regexp $pattern $text -> value]} {
+      return $value
+    }
+  }
+  error "close_clock: no max_clock_tree_path for $master in SLOW_LIB_FILES"
+}
+
+# Each branch: name, its measure, its weight (registers) and the pins that
+# a delay buffer goes ahead of.
+proc close_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clk_tap_buffer_* $name]} {
+      set net [[$inst findITerm Y] getNet]
+      set count [llength [close_arrivals $net]]
+      lappend branches [list $name [list clock_mean_of $net] $count [$inst findITerm A]]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set pin [$inst findITerm clk]
+      set branch [[clock_net_driver [$pin getNet]] getInst]
+      set insertion [close_insertion [[$inst getMaster] getName]]
+      lappend branches [list $name [list close_block_arrival $pin $insertion] 0 [$branch findITerm A]]
+    }
+  }
+  set aclk [$block findNet aclk]
+  lappend branches [list aclk [list clock_mean_of $aclk] 0 [$aclk getITerms]]
+  return $branches
+}
+
+proc clock_mean_of {net} {
+  clock_mean [close_arrivals $net]
+}
+
+proc close_block_arrival {pin insertion} {
+  expr {[clock_arrival $pin] + $insertion}
+}
+
+proc close_update {} {
+  estimate_parasitics -placement
+  read_start_parasitics
+}
+
+# The target is the mean over the top's own registers as routed. Late
+# branches stay late, so the mean after balancing lies somewhat above it.
+proc close_target {branches} {
+  set sum 0.0
+  set weight 0
+  foreach branch $branches {
+    lassign $branch name measure count
+    if {$count == 0} continue
+    set sum [expr {$sum + $count * [{*}$measure]}]
+    incr weight $count
+  }
+  return [expr {$sum / $weight}]
+}
+
+# A delay buffer goes in by odb, beside the first load: the resizer's
+# insert_buffer stops in the legalizer (SIGFPE) in this session.
+proc close_insert {name loads location} {
+  set block [ord::get_db_block]
+  set net [[lindex $loads 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  lassign $location x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+}
+
+proc close_delay {name loads measure target} {
+  set count 0
+  lassign [[lindex $loads 0] getAvgXY] - x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set mean [{*}$measure]
+  set start $mean
+  set step 20.0
+  while {$mean < $target - 15.0 && $target - $mean > $step / 2} {
+    set buffer_name clk_close_${name}_$count
+    close_insert $buffer_name $loads $location
+    set loads [list [[[ord::get_db_block] findInst $buffer_name] findITerm A]]
+    close_update
+    set previous $mean
+    set mean [{*}$measure]
+    set step [expr {max(1.0, $mean - $previous)}]
+    incr count
+    if {$count > 12} {
+      error "close_clock: $name still [expr {$target - $mean}] ps early after 12 buffers"
+    }
+  }
+  puts [format "close_clock: %s from %.1f to %.1f ps with %d delay buffers, target %.1f ps" $name $start $mean $count $target]
+}
+
+set branches [close_branches]
+set target [close_target $branches]
+puts [format "close_clock: target %.1f ps at the top's registers" $target]
+foreach branch $branches {
+  lassign $branch name measure count loads
+  close_delay $name $loads $measure $target
+}
