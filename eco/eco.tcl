@@ -219,11 +219,13 @@ if {$changed_nets} {
 }
 
 # FILL AND SUPPLIES
+# The marks come off first: global_connect skips cells marked dont_touch,
+# which left the closing round's new clock buffers without supplies.
 source $::env(SCRIPTS_DIR)/fillcell.tcl
-global_connect
 foreach object $clock_tree {
   $object setDoNotTouch 0
 }
+global_connect
 
 # ROUTED DATABASE
 # The flow's finishing step takes these as its route results.
