@@ -47,10 +47,10 @@ ci: lock model cases function early
 
 # LAYOUT
 # The partitions go to GDS first and their views are written from their
-# final databases, one corner a session. The top is then built on them, and
-# its closing round repairs what is left on its routed, extracted database.
+# final databases, one corner a session; the capture and the top end with a
+# closing round on their routed, extracted databases (flow/flow.mk).
 layout:
-	$(MAKE) final-analyzer final-capture
+	$(MAKE) final-analyzer close-capture
 	$(MAKE) views-analyzer views-capture VIEW_STAGE=final
 	$(MAKE) close-pangolin
 	$(MAKE) views-pangolin VIEW_STAGE=final

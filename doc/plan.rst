@@ -534,9 +534,9 @@ Minimum input and output delays are 0, so the outside gives no hold credit. Driv
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Partitions have M1 and M2 rails and M5 straps at a pitch of 5.4 um, and the M5 straps are their supply pins. M4 carries only the core ring, because M4 straps over the rails blocked the rails' vias up to M5 (r02). Over a macro the M5 straps drop onto its M4 supply bars, and the rails stop 6 um short of its pin edge to keep the pin access free of vias.
+- Partitions have M1 and M2 rails and M5 straps at a pitch of 5.4 um, and the M5 straps are their supply pins. The straps are 0.408 um wide, the widest that the deck and pdngen allow: sign-off feeds a partition's whole current to the middle of each of its pins, and 0.12 um straps left 2.6 mA a pin to run along 3.86 ohm/um of M5 to the top's nearest stack (r13). M4 carries only the core ring, because M4 straps over the rails blocked the rails' vias up to M5 (r02). Over a macro the M5 straps drop onto its M4 supply bars, and the rails stop 6 um short of its pin edge to keep the pin access free of vias.
 - The top has M1 and M2 rails in its own rows, M5 straps that stop at the partitions, and M6 straps across the horizontal bands and channels only, so that M6 over the partitions stays free for the samples. M7 carries no strap, which keeps it for the stimulus bus.
-- The top's mesh is on M8 and M9. M9 straps alternate VDD and VSS every 25 um under the bump columns, 50 um apart for each net. M8 straps go in VDD/VSS pairs, one pair over each band and channel and pairs no more than 50 um apart over the partitions. Via stacks from the M8 pairs land on the partitions' M5 pins.
+- The top's mesh is on M8 and M9. M9 straps alternate VDD and VSS every 25 um under the bump columns, 50 um apart for each net. M8 straps go in VDD/VSS pairs, one pair over each band and channel. Over each partition row one pair is centred on the partitions' pin middle, so that each rail's stack lands 1.3 um from the point where sign-off feeds the partition, and the other pairs stand 12.5 um apart over the capture and 20 um over the analyzers, to carry the current sideways to the bump columns. Via stacks from the M8 pairs land on the partitions' M5 pins (r13; r10 and r12 had pairs every 25 and 50 um, off the pins' middle).
 - The mesh is fed at the chip's bump pitch, no coarser than 50 um, with VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um. That gives 36 VDD and 32 VSS bumps on the die, and each is given as five points 4 um apart on its M9 strap. The flow writes the feed points into ``build/pangolin/power_sources.toml``, from which the top's sign-off takes them.
 - The static drop limit is 2.5% per rail. A cell inside a partition sees the top's drop down to the partition's pins plus the partition's own drop, because the levels' drops add. We share the limit out as 0.8% inside each partition and 1.7% for the top (5.6 mV and 11.9 mV at the typical corner's 0.70 V).
 - The six ring macros draw 6 x 6 = 36 mW. Over their own area of 6 x 1,404 = 8,427 um2 that would be 4.3 W/mm2. The slices' 20 um channels spread the row to 160.3 x 84 = 13,465 um2, or 2.7 W/mm2.

@@ -109,8 +109,22 @@ foreach object $clock_tree {
 # ELECTRICAL REPAIR
 # The closing round repairs slew and capacitance with the flow's margins
 # first, so that timing repair starts from legal transitions.
+# Clock gates are freed while it runs: their enable pins are loads of
+# signal nets (the capture's scan enable reached 594 ps at a gate's SE pin),
+# and the resizer stops (RSZ-3006) on a net with a dont_touch load. The
+# clock nets themselves stay marked, so their gates are not resized there.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  set gates {}
+  foreach object $clock_tree {
+    if {[string match "*dbInst*" $object] && [string match ICG* [[$object getMaster] getName]]} {
+      $object setDoNotTouch 0
+      lappend gates $object
+    }
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  foreach gate $gates {
+    $gate setDoNotTouch 1
+  }
   report_slack repaired
 }
 
@@ -140,13 +154,21 @@ report_slack hold
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# A FIRM cell that was widened (the top's stimulus flops) may move too, or
+# it would overlap a new neighbour in the room that it kept free (DPL-0033
+# on stim_stage1_q[187] in the first closing round of r13).
 set locked {}
+set firm {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_masters $name] || [$inst getPlacementStatus] ne "PLACED"} {
+  if {![dict exists $start_masters $name]} {
     continue
   }
-  if {[[$inst getMaster] getWidth] == [[dict get $start_masters $name] getWidth]} {
+  set same [expr {[[$inst getMaster] getWidth] == [[dict get $start_masters $name] getWidth]}]
+  if {[$inst getPlacementStatus] eq "FIRM" && !$same} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && $same} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -154,6 +176,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 

@@ -22,7 +22,7 @@ ORFS_LATE = $(ORFS_CALL) DONT_USE_CELLS='$(LATE_DONT_USE)'
 
 export TMPDIR := /tmp
 
-.PHONY: synth floorplan place cts route final close check timing image views view-slow view-typical view-fast early clean print-%
+.PHONY: synth floorplan place cts route final close close-stamp check timing image views view-slow view-typical view-fast early clean print-%
 
 # STAGES
 # A later stage can rerun earlier ones when the RTL has changed, so every
@@ -59,46 +59,65 @@ final: route
 	$(ORFS_LATE) finish
 	$(PUBLISH)
 
-# CLOSING ROUND
-# The last violations are repaired on the routed, extracted database by one
-# round of eco/eco.tcl at the base period: slew and capacitance with the
+# CLOSING ROUNDS
+# The last violations are repaired on the routed, extracted database by
+# rounds of eco/eco.tcl at the base period: slew and capacitance with the
 # flow's margins, setup 5 ps past zero, hold CLOSE_HOLD_MARGIN past zero,
 # with at most CLOSE_BUFFER_PERCENT of the instances added as buffers. The
 # clock tree keeps its structure; where the level has a close_clock.tcl, that
 # first puts delay buffers ahead of the branches that arrive early on the
-# extracted parasitics. The round works in BUILD/close and its final files
-# replace the level's.
+# extracted parasitics. A round routes the whole block again, which moves
+# every wire a little: on r12's top one round left setup at -8.2 ps and hold
+# at -17.7 ps in the flow's final report, so a second round starts from the
+# first one's extracted database. Round N works in BUILD/close/round_N, and
+# the last round's final files replace the level's. OpenROAD reads a script
+# as it runs it, so each round runs a copy of eco/eco.tcl: an edit of the
+# file during a run broke a 1.0 GHz round of r13 at its last step.
 CLOSE_BUILD = $(BUILD)/close
-CLOSE_RESULTS = $(CLOSE_BUILD)/results/asap7/$(LEVEL)/base
+# The capture's round changes a few nets only (r13), the top's many.
+CLOSE_ROUNDS ?= $(if $(filter pangolin,$(LEVEL)),2,1)
 CLOSE_HOLD_MARGIN ?= 10
 CLOSE_BUFFER_PERCENT ?= 5
 CLOSE_CLOCK_TCL = $(wildcard $(ROOT)/flow/$(LEVEL)/close_clock.tcl)
+CLOSE_LAST = $(CLOSE_BUILD)/round_$(CLOSE_ROUNDS)/results/asap7/$(LEVEL)/base
 ORFS_CLOSE = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(CLOSE_BUILD) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(LATE_DONT_USE)'
 
-# A stamp of the routed database, the round's scripts and its settings lets
-# a later call reuse the round's results when none of them changed.
-CLOSE_STAMP = cat $(RESULTS)/6_final.odb $(ROOT)/eco/eco.tcl $(CLOSE_CLOCK_TCL) $(ROOT)/flow/common/balance_clock.tcl | sha1sum | cut -c1-40
+# A stamp of the routed database, the rounds' scripts and settings, and the
+# partitions' timing models that the top reads lets a later call reuse the
+# rounds' results when none of them changed.
+CLOSE_VIEWS = $(if $(filter pangolin,$(LEVEL)),$(sort $(wildcard $(ROOT)/build/analyzer/views/*.lib $(ROOT)/build/capture/views/*.lib)))
+CLOSE_STAMP = cat $(RESULTS)/6_final.odb $(ROOT)/eco/eco.tcl $(CLOSE_CLOCK_TCL) $(ROOT)/flow/common/balance_clock.tcl \
+  $(CLOSE_VIEWS) | sha1sum | cut -c1-40
 CLOSE_SETTINGS = ECO_PERIOD= ECO_REPAIR_DESIGN=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
   ECO_BUFFER_PERCENT=$(CLOSE_BUFFER_PERCENT) ECO_CLOCK_TCL=$(CLOSE_CLOCK_TCL)
 
 close: final
-	stamp="$$($(CLOSE_STAMP)) $(CLOSE_SETTINGS)"; \
-	if [ -f $(CLOSE_BUILD)/stamp ] && [ "$$(cat $(CLOSE_BUILD)/stamp)" = "$$stamp" ] && [ -f $(CLOSE_RESULTS)/6_final.gds ]; then \
-	  echo "close: the round's results are up to date"; \
+	stamp="$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS)"; \
+	if [ -f $(CLOSE_BUILD)/stamp ] && [ "$$(cat $(CLOSE_BUILD)/stamp)" = "$$stamp" ] && [ -f $(CLOSE_LAST)/6_final.gds ]; then \
+	  echo "close: the rounds' results are up to date"; \
 	else \
-	  rm -rf $(CLOSE_BUILD) && mkdir -p $(CLOSE_BUILD) && \
-	  $(ORFS_CLOSE) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=close $(CLOSE_SETTINGS) \
-	    ECO_START_ODB=$(BUILD)/final.odb ECO_START_SPEF=$(BUILD)/final.spef ECO_SDC=flow/$(LEVEL)/flow.sdc && \
-	  test -f $(CLOSE_RESULTS)/5_route.odb && test -f $(CLOSE_RESULTS)/5_route.sdc && \
-	  $(ORFS_CLOSE) do-finish && \
-	  $(ORFS_CLOSE) do-gds && \
-	  echo "$$stamp" > $(CLOSE_BUILD)/stamp || exit 1; \
+	  rm -rf $(CLOSE_BUILD) && mkdir -p $(CLOSE_BUILD) || exit 1; \
+	  odb=$(BUILD)/final.odb; spef=$(BUILD)/final.spef; \
+	  for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
+	    work=$(CLOSE_BUILD)/round_$$round; results=$$work/results/asap7/$(LEVEL)/base; \
+	    mkdir -p $$work && cp $(ROOT)/eco/eco.tcl $$work/eco.tcl && \
+	    $(ORFS_CLOSE) WORK_HOME=$$work run RUN_SCRIPT=$$work/eco.tcl RUN_LOG_NAME_STEM=close $(CLOSE_SETTINGS) \
+	      ECO_START_ODB=$$odb ECO_START_SPEF=$$spef ECO_SDC=flow/$(LEVEL)/flow.sdc && \
+	    test -f $$results/5_route.odb && test -f $$results/5_route.sdc && \
+	    $(ORFS_CLOSE) WORK_HOME=$$work do-finish && \
+	    $(ORFS_CLOSE) WORK_HOME=$$work do-gds || exit 1; \
+	    odb=$$results/6_final.odb; spef=$$results/6_final.spef; \
+	  done; \
+	  echo "$$stamp" > $(CLOSE_BUILD)/stamp; \
 	fi
 	for suffix in odb v sdc spef gds; do \
-	  cp -p $(CLOSE_RESULTS)/6_final.$$suffix $(BUILD)/final.$$suffix || exit 1; \
+	  cp -p $(CLOSE_LAST)/6_final.$$suffix $(BUILD)/final.$$suffix || exit 1; \
 	done
+
+close-stamp:
+	@echo "$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS)"
 
 # CHECKS AND VIEWS
 STAGE ?= placed
