@@ -41,13 +41,15 @@ ECO_RESULTS = $(ECO_BUILD)/$*/results/asap7/$*/base
 
 # ROUND
 # One round on a copy of the base database: repair at the ECO period, then
-# the flow's own detailed route, fill, final report and GDS merge.
+# the flow's own detailed route, fill, final report and GDS merge. The round
+# runs a copy of eco.tcl, since OpenROAD reads a script as it runs it.
 $(ECO_LEVELS:%=eco-%): eco-%:
 	test -f $(ECO_BASE)/$*/final.odb && test -f $(ECO_BASE)/$*/final.spef
 	$(if $(filter pangolin,$*),test -f $(ECO_BUILD)/analyzer/views/analyzer_slow.lib && test -f $(ECO_BUILD)/capture/views/capture_slow.lib)
 	rm -rf $(ECO_BUILD)/$*
 	mkdir -p $(ECO_BUILD)/$*
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
+	cp eco/eco.tcl $(ECO_BUILD)/$*/eco.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_BUILD)/$*/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
 	  ECO_START_ODB=$(CURDIR)/$(ECO_BASE)/$*/final.odb ECO_START_SPEF=$(CURDIR)/$(ECO_BASE)/$*/final.spef \
 	  ECO_SDC=flow/$*/flow.sdc
 	test -f $(ECO_RESULTS)/5_route.odb && test -f $(ECO_RESULTS)/5_route.sdc
