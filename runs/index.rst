@@ -160,6 +160,39 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 0 judged
      - 72,846 (2,122 top cells, 70,724 partitions)
      -
+   * - r13
+     - 44a3746
+     - analyzer
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +17.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 6,049 (4,259 cells, 1,790 SRAM)
+     - 54.5%
+   * - r13
+     - 44a3746
+     - capture
+     - GDS, whole sign-off (closing round not finished)
+     - -23.6
+     - see record
+     - +9.3
+     - 0
+     - 0
+     - 12,394 (3,265 cells, 9,129 SRAM)
+     - 53.3%
+   * - r13
+     - ebd1457
+     - pangolin
+     - GDS after two closing rounds, whole sign-off
+     - -19.2
+     - -48.2
+     - within limits
+     - 0
+     - see record
+     - see record
+     -
 
 RTL freeze
 ----------
@@ -181,3 +214,4 @@ Records
 - r10_top_grid.rst: the grid's via stacks and DRC fixes, and how sign-off charges a partition's current to the top.
 - r11_mutant_proofs.rst: formal proofs of the three surviving mutants.
 - r12_top_closure.rst: the top on the signed-off partitions, its sign-off, flat timing and the clock check across the levels.
+- r13_pins_grid_closing.rst: the drop's cause and the wider partition pins with the top's centred M8 pairs, both partitions rebuilt, the closing rounds of the capture and the top, and their sign-off.

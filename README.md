@@ -4,29 +4,30 @@ Pangolin-TSP is a sample trigger and spectral pre-processor for four converters 
 
 ![Top level from its GDS, partitions included](runs/img/pangolin_final.png)
 
-The two partitions are **signed off**: `signoff run` gives SIGNOFF PASS for `analyzer` and `capture` at their outline goals (r08). The top, and so the chip, is **not signed off**. Its second whole run (r12) misses hold at the fast corner on the stimulus bus, setup on two scan inputs, port register skew at the west input registers, slew on the stimulus bus, and the static IR drop, and our own clock and flat timing checks fail across the levels. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448.
+Nothing is signed off at the moment. The `analyzer` is **signed off** (SIGNOFF PASS, r13). The `capture` was signed off in r08, but its rebuild with wider supply pins in r13 misses setup on its tone inputs (-23.6 ps), slew on its scan-enable tree and clock pin slew on two ring registers; the closing round written for it met these in its session, but its detailed route did not finish. The top is **not signed off**: after two closing rounds (r13) it misses setup on five west sample inputs (-19.2 ps), slew on three stimulus-bus pins and the static drop (1.84% and 2.17% against 1.7%), and its levels check waits for the capture. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels and the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, passing at every level and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
-- both partitions: SIGNOFF PASS at 960 MHz in both modes at every corner, at 11,640 um2 (analyzer) and 24,164 um2 (capture), under their die-area goals, with our clock, utilization, SLVT and floorplan checks passing on the analyzer;
-- the top's clock distribution (a buffered spine with taps by region, r09), its power grid's via stacks and DRC faults (r10), and its outline of 95,848 um2 under the goal of 96,500 um2.
+- the analyzer: SIGNOFF PASS at 960 MHz in both modes at every corner at 11,640 um2 (r13), with our clock, utilization, SLVT and floorplan checks passing;
+- at the top (r13): hold at every corner in both modes (it was -28.0 ps at FF in r12), port register skew, clock pin slew, DRC-free routing, LVS, equivalence and gate-level runs; the drop at the partitions' supply nodes, which was 8.5% and 9.5% in r12 (wider partition pins and the top's M8 pairs centred on their middle); flat timing's hold across the levels (+7.2 ps in func, +4.2 ps in shift at FF, from -43.4 ps);
+- the top's clock distribution (r09) with the closing rounds' branch balancing on extracted parasitics (r13), and its outline of 95,848 um2 under the goal of 96,500 um2.
 
 Open (details in `signoff/pending` and the run records):
-- the top's hold at FF (-28.0 ps, 147 stimulus stage-2 registers) and setup at SS (-12.9 ps, 2 scan inputs into an analyzer): the stimulus stages' clocks, balanced at SS, drift 105 ps apart at FF, where the spine's wire delay does not shrink with the cells';
-- the top's port register skew (69.6 ps against 52.1 ps at the west input registers) and slew on 62 stimulus-bus pins;
-- the top's static IR drop (8.5% on VDD, 9.5% on VSS against 1.7%), which sign-off charges to one node per partition at the middle of its M5 pins (r10);
-- our own checks: flat timing across the levels (setup -17.5 ps, hold -43.4 ps), register skew over all levels (143.5 ps) and the capture's (72.9 ps) against 60 ps;
-- the mean clock latency at the top (about 650 ps at SS, set by the capture's 423 ps of insertion), against the plan's aim of well under 500 ps;
-- the 1.0 GHz ECO: its scripts and sign-off configurations are written and were tried on the first routed analyzer (`make eco-LEVEL`), but no round has run on the base.
+- the capture's closing round (its detailed route stopped at 6 violations after its 10th iteration) and so its sign-off, and with it the top's levels check;
+- the top's setup on the west sample inputs (-19.2 ps; flat timing -22.1 ps on the same path): each round routes the whole top again, and the new wires cost the inputs' long nets what the round had won;
+- the top's static drop (1.84% VDD, 2.17% VSS) at repair buffers in the vertical channel, and slew on 3 stimulus-bus pins;
+- our own clock checks: register skew over all levels 113.3 ps and the capture's 78.2 ps against 60 ps, aclk 20.9 ps before clk at FF against 20 ps;
+- the mean clock latency at the top (about 630 ps at SS), against the plan's aim of well under 500 ps;
+- the 1.0 GHz ECO: the analyzer's round met 1000 ps in its session with threshold swaps alone (-24.7 to +5.4 ps), but stopped at its last step (an edit of its script during the run, since guarded); no round has been judged yet.
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock, base | 1041.667 ps at SS | sign-off setup WNS: analyzer +38.3 ps, capture +36.9 ps, top -12.9 ps (flat across the levels -17.5 ps) | r08 (c72a70b, 7b13915), r12 (01abd7f) |
-| hold | no miss at any corner | sign-off hold WNS at FF: analyzer +11.3 ps, capture +10.1 ps, top -28.0 ps (flat -43.4 ps) | r08, r12 |
-| core clock, ECO | 1000 ps at SS | not run on the base; r06's analyzer reached +5.5 ps with 5 threshold swaps in a trial | ECO trial on r06 |
+| core clock, base | 1041.667 ps at SS | sign-off setup WNS: analyzer +17.0 ps, capture -23.6 ps, top -19.2 ps (flat across the levels -22.1 ps) | r13 (analyzer 44a3746, capture 44a3746, top ebd1457) |
+| hold | no miss at any corner | sign-off hold WNS at FF: analyzer +10.9 ps, capture +9.3 ps, top within limits (flat +7.2 ps func, +4.2 ps shift) | r13 |
+| core clock, ECO | 1000 ps at SS | analyzer round: -24.7 to +5.4 ps in its session (threshold swaps), stopped before its last step; not judged | r13 |
 | throughput | 8 samples per converter per cycle | 8 | bench `workload`, r04; repeated by every sign-off run |
 | ring write rate | 384 bits per cycle | 384 | bench `workload`, r04 |
 | event latency | at most 12 cycles | 9 | bench `workload`, r04 |
@@ -34,10 +35,10 @@ Open (details in `signoff/pending` and the run records):
 | analyzer cells | estimate 24,000, ceiling 48,000 | 25,994 synthesized | r08 |
 | capture cells | estimate 18,000, ceiling 36,000 | 15,657 synthesized | r08 |
 | top's own cells | estimate 11,000, ceiling 22,000 | 6,395 synthesized | r01 |
-| die area | analyzer 11,650, capture 24,200, top 96,500 um2 | 11,640, 24,164 and 95,848 um2 | r08, r12 |
-| utilization, routed | analyzer 53%, capture 52%, within 2 points | 54.3% and 53.2% | r08 |
+| die area | analyzer 11,650, capture 24,200, top 96,500 um2 | 11,640, 24,164 and 95,848 um2 | r13 |
+| utilization, routed | analyzer 53%, capture 52%, within 2 points | 54.5% and 53.3% | r13 |
 | SLVT share | at most 35% per level | analyzer 0.2%, capture 0.4%, top 0.2% | r08, r12 |
-| static IR drop | 2.5% per rail (0.8% per partition, 1.7% top) | analyzer 0.80%, capture 0.67%, top 8.5% (VDD) and 9.5% (VSS) | r08, r12 |
+| static IR drop | 2.5% per rail (0.8% per partition, 1.7% top) | analyzer 0.63%, capture 0.66%, top 1.84% (VDD) and 2.17% (VSS) | r13 |
 | power, workload | | analyzer 21.2 mW, capture 63.2 mW, top 162.6 mW in all (TT, SRAM power from their Liberty, an estimate) | r08, r12 |
 | layers | partitions M1 to M5, top to M7, M8 and M9 power | as routed, checked by sign-off's routing check | r08, r12 |
 
