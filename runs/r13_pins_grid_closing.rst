@@ -110,9 +110,13 @@ Sign-off of round 2 (the top's final databases of this run, ``build/signoff/pang
    OPEN  electrical  fail slew/func/SS: 3 pins over; worst stim_stage1_q[337]$_DFF_P_/D 0.3441 ns (at most 0.32), stim_stage1_q[218]$_DFF_P_/D 0.3372 ns
    OPEN  ir          fail drop/VDD: 1.8373 % (at most 1.7), 12.9 mV at wire13041 (114.21, 379.35)
                      fail drop/VSS: 2.1717 % (at most 1.7), 15.2 mV at wire13040 (114.21, 379.62)
-   PASS  clocks, routing, lvs, equiv, gatesim, power, structure, crossings, sdc, constrained, exceptions, bench, coverage, mutants
+   FAIL  drc         fail rule/M4.W.3: 2001 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (178.46, 141.02) in pangolin, (178.39, 140.64), (177.98, 140.64) and 1998 more; stock blocks have none
+   OPEN  levels      fail capture: build/signoff/capture/report.json says OPEN
+   PASS  clocks, routing, lvs, equiv, gatesim, power, structure, crossings, sdc, constrained, exceptions, bench, coverage, mutants, goals
+   SIGNOFF FAIL pangolin (not signed off): 24 passed; failed: drc; open: ir, slack, electrical, levels
 
-- Hold passes at every corner in both modes (r12: -28.0 ps at FF on 147 endpoints).
+- Hold passes at every corner in both modes, worst +7.4 ps (r12: -28.0 ps at FF on 147 endpoints).
+- DRC: M4.W.3 is new (r12 had no marker in a judged rule). The markers lie just inside the capture's north edge, so the wider partition straps and their via arrays onto M4 are the first suspect; the partitions' own runs drew 36 of 130 windows and found none. The deck ran on 194 of the top's 968 windows. Not yet read further.
 - Port register skew and clock pin slew pass (r12: 69.6 ps against 52.1 ps).
 - Setup: five west sample inputs miss by up to 19.2 ps. Their paths run from the pin through two hold buffers (about 105 ps each at SS) and an input buffer into a long net that slew repair split into two buffers; each round met them in its session (+6.8 and +6.0 ps), and each full reroute took back more than the margin.
 - Slew: three stimulus-bus stage-1 inputs (r12: 62 pins).
@@ -178,6 +182,7 @@ Results
 Not done in this run
 --------------------
 
+- The cause of the M4.W.3 markers, and a whole-die DRC of each partition.
 - The capture's closing round (its detailed route did not converge in the time left) and so the capture's and the top's sign-off.
 - The west strip and vertical channel carry one M5 pair each, and the closing round's repair buffers landed there; the next grid step is a second pair in each strip, which needs the top rebuilt from its floorplan.
 - The closing round routes the whole block again; routing only the changed nets would keep the session's slack, but the 1.0 GHz trial stopped on DRT-1231 that way (r06).

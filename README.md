@@ -4,16 +4,17 @@ Pangolin-TSP is a sample trigger and spectral pre-processor for four converters 
 
 ![Top level from its GDS, partitions included](runs/img/pangolin_final.png)
 
-Nothing is signed off at the moment. The `analyzer` is **signed off** (SIGNOFF PASS, r13). The `capture` was signed off in r08, but its rebuild with wider supply pins in r13 misses setup on its tone inputs (-23.6 ps), slew on its scan-enable tree and clock pin slew on two ring registers; the closing round written for it met these in its session, but its detailed route did not finish. The top is **not signed off**: after two closing rounds (r13) it misses setup on five west sample inputs (-19.2 ps), slew on three stimulus-bus pins and the static drop (1.84% and 2.17% against 1.7%), and its levels check waits for the capture. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448.
+Nothing is signed off at the moment. The `analyzer` is **signed off** (SIGNOFF PASS, r13). The `capture` was signed off in r08, but its rebuild with wider supply pins in r13 misses setup on its tone inputs (-23.6 ps), slew on its scan-enable tree and clock pin slew on two ring registers; the closing round written for it met these in its session, but its detailed route did not finish. The top is **not signed off** (SIGNOFF FAIL, r13): after two closing rounds it misses setup on five west sample inputs (-19.2 ps), slew on three stimulus-bus pins and the static drop (1.84% and 2.17% against 1.7%), its levels check waits for the capture, and DRC finds 2,001 markers of M4.W.3 near the capture's north edge, new with the partitions' wider straps. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels and the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, passing at every level and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
 - the analyzer: SIGNOFF PASS at 960 MHz in both modes at every corner at 11,640 um2 (r13), with our clock, utilization, SLVT and floorplan checks passing;
-- at the top (r13): hold at every corner in both modes (it was -28.0 ps at FF in r12), port register skew, clock pin slew, DRC-free routing, LVS, equivalence and gate-level runs; the drop at the partitions' supply nodes, which was 8.5% and 9.5% in r12 (wider partition pins and the top's M8 pairs centred on their middle); flat timing's hold across the levels (+7.2 ps in func, +4.2 ps in shift at FF, from -43.4 ps);
+- at the top (r13): hold at every corner in both modes (+7.4 ps; it was -28.0 ps at FF in r12), port register skew, clock pin slew, the routing check, LVS, equivalence and gate-level runs; the drop at the partitions' supply nodes, which was 8.5% and 9.5% in r12 (wider partition pins and the top's M8 pairs centred on their middle); flat timing's hold across the levels (+7.2 ps in func, +4.2 ps in shift at FF, from -43.4 ps);
 - the top's clock distribution (r09) with the closing rounds' branch balancing on extracted parasitics (r13), and its outline of 95,848 um2 under the goal of 96,500 um2.
 
 Open (details in `signoff/pending` and the run records):
+- DRC at the top: M4.W.3 on 2,001 markers in the sampled windows near the capture's north edge (r13), whose cause is not yet read; the partitions' own runs, which sample fewer windows, found none;
 - the capture's closing round (its detailed route stopped at 6 violations after its 10th iteration) and so its sign-off, and with it the top's levels check;
 - the top's setup on the west sample inputs (-19.2 ps; flat timing -22.1 ps on the same path): each round routes the whole top again, and the new wires cost the inputs' long nets what the round had won;
 - the top's static drop (1.84% VDD, 2.17% VSS) at repair buffers in the vertical channel, and slew on 3 stimulus-bus pins;
@@ -26,7 +27,7 @@ Open (details in `signoff/pending` and the run records):
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | core clock, base | 1041.667 ps at SS | sign-off setup WNS: analyzer +17.0 ps, capture -23.6 ps, top -19.2 ps (flat across the levels -22.1 ps) | r13 (analyzer 44a3746, capture 44a3746, top ebd1457) |
-| hold | no miss at any corner | sign-off hold WNS at FF: analyzer +10.9 ps, capture +9.3 ps, top within limits (flat +7.2 ps func, +4.2 ps shift) | r13 |
+| hold | no miss at any corner | sign-off hold WNS: analyzer +10.9 ps, capture +9.3 ps, top +7.4 ps (flat +7.2 ps func, +4.2 ps shift) | r13 |
 | core clock, ECO | 1000 ps at SS | analyzer round: -24.7 to +5.4 ps in its session (threshold swaps), stopped before its last step; not judged | r13 |
 | throughput | 8 samples per converter per cycle | 8 | bench `workload`, r04; repeated by every sign-off run |
 | ring write rate | 384 bits per cycle | 384 | bench `workload`, r04 |
