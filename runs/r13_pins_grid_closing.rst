@@ -116,7 +116,7 @@ Sign-off of round 2 (the top's final databases of this run, ``build/signoff/pang
    SIGNOFF FAIL pangolin (not signed off): 24 passed; failed: drc; open: ir, slack, electrical, levels
 
 - Hold passes at every corner in both modes, worst +7.4 ps (r12: -28.0 ps at FF on 147 endpoints).
-- DRC: M4.W.3 is new (r12 had no marker in a judged rule). The markers lie just inside the capture's north edge, so the wider partition straps and their via arrays onto M4 are the first suspect; the partitions' own runs drew 36 of 130 windows and found none. The deck ran on 194 of the top's 968 windows. Not yet read further.
+- DRC: M4.W.3 is new (r12 had no marker in a judged rule). The first marker lies inside the capture at (170.26, 128.06) um of its own frame, on a ``VIA45_1_7_58_58`` array: with the 0.408 um straps, pdngen joins the SRAMs' M4 supply bars to M5 by arrays whose M4 is 0.408 x 0.096 um, and 96 nm is four times M4's 24 nm minimum, which the rule bars. The capture holds 4,272 of them and the analyzer 806 (0.12 um straps gave 0.046 um). The partitions' own runs drew 36 of 130 windows and met none of them, so the analyzer's SIGNOFF PASS stands on windows that missed these vias. The deck ran on 194 of the top's 968 windows.
 - Port register skew and clock pin slew pass (r12: 69.6 ps against 52.1 ps).
 - Setup: five west sample inputs miss by up to 19.2 ps. Their paths run from the pin through two hold buffers (about 105 ps each at SS) and an input buffer into a long net that slew repair split into two buffers; each round met them in its session (+6.8 and +6.0 ps), and each full reroute took back more than the margin.
 - Slew: three stimulus-bus stage-1 inputs (r12: 62 pins).
@@ -182,7 +182,7 @@ Results
 Not done in this run
 --------------------
 
-- The cause of the M4.W.3 markers, and a whole-die DRC of each partition.
+- The fix of the M4.W.3 arrays (the SRAM grids' M4-M5 connection limited to arrays whose M4 is not an even multiple of 24 nm), a rebuild of both partitions and a whole-die DRC of each.
 - The capture's closing round (its detailed route did not converge in the time left) and so the capture's and the top's sign-off.
 - The west strip and vertical channel carry one M5 pair each, and the closing round's repair buffers landed there; the next grid step is a second pair in each strip, which needs the top rebuilt from its floorplan.
 - The closing round routes the whole block again; routing only the changed nets would keep the session's slack, but the 1.0 GHz trial stopped on DRT-1231 that way (r06).

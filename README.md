@@ -4,7 +4,7 @@ Pangolin-TSP is a sample trigger and spectral pre-processor for four converters 
 
 ![Top level from its GDS, partitions included](runs/img/pangolin_final.png)
 
-Nothing is signed off at the moment. The `analyzer` is **signed off** (SIGNOFF PASS, r13). The `capture` was signed off in r08, but its rebuild with wider supply pins in r13 misses setup on its tone inputs (-23.6 ps), slew on its scan-enable tree and clock pin slew on two ring registers; the closing round written for it met these in its session, but its detailed route did not finish. The top is **not signed off** (SIGNOFF FAIL, r13): after two closing rounds it misses setup on five west sample inputs (-19.2 ps), slew on three stimulus-bus pins and the static drop (1.84% and 2.17% against 1.7%), its levels check waits for the capture, and DRC finds 2,001 markers of M4.W.3 near the capture's north edge, new with the partitions' wider straps. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448.
+The chip is not signed off. The `analyzer` is **signed off** (SIGNOFF PASS, r13). The `capture` was signed off in r08, but its rebuild with wider supply pins in r13 misses setup on its tone inputs (-23.6 ps), slew on its scan-enable tree and clock pin slew on two ring registers; the closing round written for it met these in its session, but its detailed route did not finish. The top is **not signed off** (SIGNOFF FAIL, r13): after two closing rounds it misses setup on five west sample inputs (-19.2 ps), slew on three stimulus-bus pins and the static drop (1.84% and 2.17% against 1.7%), its levels check waits for the capture, and DRC finds 2,001 markers of M4.W.3 on the partitions' SRAM supply vias, new with their wider straps. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
@@ -14,7 +14,7 @@ Closed:
 - the top's clock distribution (r09) with the closing rounds' branch balancing on extracted parasitics (r13), and its outline of 95,848 um2 under the goal of 96,500 um2.
 
 Open (details in `signoff/pending` and the run records):
-- DRC at the top: M4.W.3 on 2,001 markers in the sampled windows near the capture's north edge (r13), whose cause is not yet read; the partitions' own runs, which sample fewer windows, found none;
+- DRC at the top: M4.W.3 on 2,001 markers in the sampled windows (r13): with the 0.408 um straps, the partitions join their SRAMs' M4 supply bars by via arrays whose M4 is 96 nm tall, an even multiple of the minimum that the deck bars (4,272 in the capture, 806 in the analyzer). The partitions' own runs sampled windows that missed them, so the analyzer's pass rests on those windows;
 - the capture's closing round (its detailed route stopped at 6 violations after its 10th iteration) and so its sign-off, and with it the top's levels check;
 - the top's setup on the west sample inputs (-19.2 ps; flat timing -22.1 ps on the same path): each round routes the whole top again, and the new wires cost the inputs' long nets what the round had won;
 - the top's static drop (1.84% VDD, 2.17% VSS) at repair buffers in the vertical channel, and slew on 3 stimulus-bus pins;
