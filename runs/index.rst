@@ -188,10 +188,10 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - GDS after two closing rounds, whole sign-off
      - -19.2
      - -48.2
-     - within limits
+     - +7.4
      - 0
-     - see record
-     - see record
+     - 2,001 (M4.W.3, partitions' SRAM supply vias)
+     - 72,961 (2,237 top cells, 70,724 partitions)
      -
 
 RTL freeze
