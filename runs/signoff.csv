@@ -25,18 +25,18 @@ capture,bench_samples_per_cycle,8
 capture,bench_stim_latency_cycles,2
 capture,bench_traffic_end_ns,40282
 capture,bench_traffic_start_ns,32948
-capture,cell_area_um2,3258.98
+capture,cell_area_um2,3265.13
 capture,core_area_um2,23485.8
 capture,die_area_um2,24164
 capture,excepted_endpoints,0
 capture,exceptions,2
-capture,hold_slack_ns,0.010147
+capture,hold_slack_ns,0.009255
 capture,period_ns,1.04167
-capture,power_mw,63.2113
-capture,setup_slack_ns,0.036928
+capture,power_mw,63.2348
+capture,setup_slack_ns,-0.023558
 capture,synth_cells,15657
 capture,timed_endpoints,17500
-capture,wire_length_um,182053
+capture,wire_length_um,183215
 pangolin,bench_cycles,39266
 pangolin,bench_event_latency_cycles,9
 pangolin,bench_ring_bits_per_cycle,384
