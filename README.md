@@ -69,8 +69,8 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     bash .ci/run
 
-which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, and passed again on commit 8038bb8, with an empty HOME, on a machine busy with sign-off runs.
+which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, passed again on commit 8038bb8, and passed in about 21 minutes on commit 3256e3d (the wider partition straps), each with an empty HOME on a machine busy with sign-off runs.
 
-`make` builds every level to GDS and collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the scan chain list) in `build/handoff/`. `make signoff` does the same and then runs `signoff run` whole on every level and our own checks, and fails at the end if any of them failed. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages. `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, and `make gds-image-LEVEL` draws a level's picture from its GDS.
+`make` builds every level to GDS and collects the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the scan chain list) in `build/handoff/`. `make signoff` does the same and then runs `signoff run` whole on every level and our own checks, and fails at the end if any of them failed. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (two rounds at the top, one in the capture). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, and `make gds-image-LEVEL` draws a level's picture from its GDS.
 
 Our own checks stand where `signoff` measures nothing: `make scan` (shift through every chain of every level on the final netlists, Icarus with cell models generated from the kit's Liberty), `make xcheck` (four-state reset simulation of the RTL top in Icarus), `make formal` (equivalence proofs of the surviving mutants with sby), `make flat-timing` (OpenSTA on all three final netlists with each level's SPEF, both modes, three corners), `make utilization-LEVEL`, `make vt-LEVEL`, `make clocks-LEVEL`, `make check-LEVEL` and `make power-sources`. Each was seen to fail once on a bad input.
