@@ -264,6 +264,7 @@ Scan
 - Full scan with muxed scan flops. ASAP7 ``SDFH`` flops have a ``QN`` output only, so every flop inverts the chain. A chain of odd length returns its input inverted, and the scan shift simulation and the tester must use each chain's length parity.
 - Each partition has 4 chains and the top has 4 of its own, 24 in all. The assignment of ``scan_in`` and ``scan_out`` bits is given in the Pangolin-TSP interface, section Top ports. The top's ``aclk`` flops are on chain 23 alone, so that no shift path crosses between the two clock trees.
 - Chains are stitched by location after global placement, before the pins are placed, so the pin placer puts the scan ports beside the chain ends. Each chain takes one band of the flops from west to east, and runs down its west half and back up its east half. In the RTL the partitions' ``scan_out`` is tied to 0 and ``scan_in`` is unused.
+- At the top, the partitions' chains run from the east-edge ports through the port buffers to the partitions' north-edge pins, and the top's own chains are drawn by nearest neighbour from their ``scan_in`` pins and end wherever their band ends. Every scan link longer than 60 um gets ``BUFx4`` repeaters at most 60 um apart along an L path that avoids the partitions where it can (``flow/pangolin/scan_stitch.tcl``): placement's repair drove such two-pin nets from one buffer at the driver, and a 380 um ``scan_out`` net reached 1,312 ps of slew after routing in a trial (runs/r17). At 60 um a ``BUFx4`` stage stays far inside the 320 ps slew limit on the kit's wire figures.
 - Shift runs at 5 ns (200 MHz) with ``scan_en`` high. ``scan_mode`` stays high for the whole test and selects the reset pins in place of the synchronized resets.
 - The analyzer's chains hold 948, 949, 949 and 949 flops and the capture's 921, 921, 921 and 922 (r02). In the partitions one load therefore takes 949 shift cycles, about 4.7 us. The top's own four chains are not stitched yet, and its 2,923 flops (r01) decide whether a top chain becomes the longest.
 - The platform's default don't-use list holds ``SDF*`` and ``ICG*``. Our flow takes them off it, because scan insertion and the clock gates need them.

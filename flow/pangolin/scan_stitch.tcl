@@ -5,7 +5,126 @@
 # north, and each chain is drawn by nearest neighbour from its scan_in pin.
 # Synchronizer flops go second in their chain, so that no chain ends on a
 # synchronizer's first stage.
+#
+# Every scan link longer than the repeater span then gets repeaters along an
+# L-shaped path: the top's own links, and the partitions' chains from the
+# east-edge ports through the port buffers to the partitions' north-edge
+# pins. repair_design leaves such two-pin nets to one buffer at the driver
+# (a 380 um scan_out net reached 1312 ps of slew after routing in a trial).
+# The flow sources this script inside a procedure, so the values that the
+# procedures below read are declared global.
+global block dbu repeater_span repeater_master repeaters repeated_links partition_boxes
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set repeater_span 60.0
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set repeaters 0
+set repeated_links 0
+
+# Partition outlines, over which no repeater should stand.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc over_partition {x y} {
+  foreach box $::partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+proc term_xy {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [lrange [$term getFirstPinLocation] 1 2]
+  }
+  return [lrange [$term getAvgXY] 1 2]
+}
+
+# Points at equal steps along the L path from a to b, bending where fewer of
+# them fall over a partition (horizontal first on a tie).
+proc repeater_points {a b count} {
+  lassign $a ax ay
+  lassign $b bx by
+  set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+  set best {}
+  set best_over inf
+  foreach horizontal_first {1 0} {
+    set points {}
+    set over 0
+    for {set k 1} {$k <= $count} {incr k} {
+      set along [expr {$length * $k / double($count + 1)}]
+      if {$horizontal_first} {
+        set first [expr {abs($bx - $ax)}]
+        if {$along <= $first} {
+          set point [list [expr {$ax + ($bx > $ax ? $along : -$along)}] $ay]
+        } else {
+          set rest [expr {$along - $first}]
+          set point [list $bx [expr {$ay + ($by > $ay ? $rest : -$rest)}]]
+        }
+      } else {
+        set first [expr {abs($by - $ay)}]
+        if {$along <= $first} {
+          set point [list $ax [expr {$ay + ($by > $ay ? $along : -$along)}]]
+        } else {
+          set rest [expr {$along - $first}]
+          set point [list [expr {$ax + ($bx > $ax ? $rest : -$rest)}] $by]
+        }
+      }
+      incr over [over_partition {*}$point]
+      lappend points $point
+    }
+    if {$over < $best_over} {
+      set best $points
+      set best_over $over
+    }
+  }
+  return $best
+}
+
+# Repeaters between a driver at a point, on net, and one of its loads.
+proc repeat_link {net driver_xy load} {
+  set load_xy [term_xy $load]
+  set length [expr {abs([lindex $load_xy 0] - [lindex $driver_xy 0]) + abs([lindex $load_xy 1] - [lindex $driver_xy 1])}]
+  set count [expr {int(ceil($length / ($::repeater_span * $::dbu))) - 1}]
+  if {$count < 1} { return }
+  set previous $net
+  foreach point [repeater_points $driver_xy $load_xy $count] {
+    set name "scan_repeater_$::repeaters"
+    set inst [odb::dbInst_create $::block $::repeater_master $name]
+    set half_width [expr {[$::repeater_master getWidth] / 2}]
+    set half_height [expr {[$::repeater_master getHeight] / 2}]
+    $inst setLocation [expr {round([lindex $point 0]) - $half_width}] [expr {round([lindex $point 1]) - $half_height}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $previous
+    set next [odb::dbNet_create $::block "${name}_net"]
+    [$inst findITerm Y] connect $next
+    set previous $next
+    incr ::repeaters
+  }
+  $load disconnect
+  $load connect $previous
+  incr ::repeated_links
+}
+
+# The driver of a net: its input port or its output pin.
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return {}
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
 
 proc clock_root {iterm} {
   set net [$iterm getNet]
@@ -71,11 +190,15 @@ proc stitch {block chain flops} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+  set driver $scan_in
+  set links {}
   foreach flop $order {
     set input [$flop findITerm SI]
     $input disconnect
     $input connect $previous
-    set previous [[$flop findITerm QN] getNet]
+    lappend links [list $previous [term_xy $driver] $input]
+    set driver [$flop findITerm QN]
+    set previous [$driver getNet]
   }
 
   # The RTL ties scan_out low; its tie cell goes once the port is moved.
@@ -83,6 +206,7 @@ proc stitch {block chain flops} {
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  lappend links [list $previous [term_xy $driver] $scan_out]
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     set ties {}
@@ -100,7 +224,43 @@ proc stitch {block chain flops} {
       odb::dbNet_destroy $tied
     }
   }
+  foreach link $links {
+    repeat_link {*}$link
+  }
   utl::info FLW 904 "Scan chain $chain holds [llength $order] flops."
+}
+
+# The partitions' chains: each net from a scan port through the port
+# buffers to the partition's pin.
+proc repeat_partition_chain {chain} {
+  foreach direction {in out} {
+    set port [$::block findBTerm "scan_${direction}\[$chain\]"]
+    set nets [list [$port getNet]]
+    set links {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set driver [net_driver $net]
+      if {$driver eq ""} { error "scan_${direction}\[$chain\]: net [$net getName] has no driver" }
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lappend links [list $net [term_xy $driver] $iterm]
+        set inst [$iterm getInst]
+        if {$direction eq "in" && [is_buffer $inst]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {$bterm ne $driver} { lappend links [list $net [term_xy $driver] $bterm] }
+      }
+      if {$direction eq "out" && [string match *dbITerm* $driver] && [is_buffer [$driver getInst]]} {
+        lappend nets [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    foreach link $links {
+      repeat_link {*}$link
+    }
+  }
 }
 
 set core_flops {}
@@ -123,3 +283,8 @@ for {set band 0} {$band < 3} {incr band} {
   stitch $block [expr {20 + $band}] $flops
 }
 stitch $block 23 $axi_flops
+
+for {set chain 0} {$chain < 20} {incr chain} {
+  repeat_partition_chain $chain
+}
+utl::info FLW 905 "Scan links over $repeater_span um: $repeated_links, with $repeaters repeaters."
