@@ -303,6 +303,17 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 0
      - 24,164 (2,944 cells, 9,129 SRAM)
      - 51.90%
+   * - r18
+     - 46c1fbb
+     - capture, 1.0 GHz ECO
+     - round on r17's base (16 cells resized), whole sign-off at 1.0 ns: SIGNOFF PASS
+     - +12.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 24,164 (2,944 cells, 9,129 SRAM)
+     - 51.90%
 
 RTL freeze
 ----------
@@ -329,3 +340,4 @@ Records
 - r15_clean_signoff.rst: make signoff from a clean checkout, the flow's makefile under make -j, and the capture's scan chains taken leaf by leaf after the tree.
 - r16_eco_partitions.rst: the paths at 1.0 ns on the base databases and the partitions' 1.0 GHz rounds.
 - r17_capture_density_band.rst: the capture's placement density, its small gated clocks, the SRAMs' supply-free band and its closing round's clock step.
+- r18_top_on_closed_capture.rst: the capture's 1.0 GHz round, and the top on r17's closed capture with repeaters on its scan links.

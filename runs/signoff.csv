@@ -57,6 +57,26 @@ capture,setup_slack_ns,0.02038
 capture,synth_cells,15657
 capture,timed_endpoints,17500
 capture,wire_length_um,197308
+capture_eco,bench_cycles,39266
+capture_eco,bench_event_latency_cycles,9
+capture_eco,bench_ring_bits_per_cycle,384
+capture_eco,bench_samples_per_cycle,8
+capture_eco,bench_stim_latency_cycles,2
+capture_eco,bench_traffic_end_ns,38658
+capture_eco,bench_traffic_start_ns,31620
+capture_eco,cell_area_um2,2944.46
+capture_eco,core_area_um2,23485.8
+capture_eco,die_area_um2,24164
+capture_eco,eco_touched_pct,0.0803213
+capture_eco,excepted_endpoints,0
+capture_eco,exceptions,2
+capture_eco,hold_slack_ns,0.007825
+capture_eco,period_ns,1
+capture_eco,power_mw,64.1438
+capture_eco,setup_slack_ns,0.012173
+capture_eco,synth_cells,15657
+capture_eco,timed_endpoints,17500
+capture_eco,wire_length_um,197316
 pangolin,bench_cycles,39266
 pangolin,bench_event_latency_cycles,9
 pangolin,bench_ring_bits_per_cycle,384

@@ -24,7 +24,7 @@ sdc = ["constraints/capture_shift.sdc"]
 # PORT BUDGETS
 # Every partition port is registered on both sides. A port facing a top
 # register leaves half the period to the outside; the analyzer-to-capture
-# ports leave 65% outside (the top's wire across the channels and the other
+# ports leave 60% outside, as at base (the top's wire across the channels and the other
 # partition's side). The derivation is in the partition SDC.
 [[timing.port]]
 name = ["clk"]
@@ -42,7 +42,7 @@ load_ff = 10
 [[timing.port]]
 name = ["evt_*", "tone_*"]
 modes = ["func"]
-input_pct = [0, 65]
+input_pct = [0, 60]
 
 [[timing.port]]
 name = ["*"]
