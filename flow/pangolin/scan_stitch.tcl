@@ -92,8 +92,19 @@ proc repeat_link {net driver_xy load} {
   set length [expr {abs([lindex $load_xy 0] - [lindex $driver_xy 0]) + abs([lindex $load_xy 1] - [lindex $driver_xy 1])}]
   set count [expr {int(ceil($length / ($::repeater_span * $::dbu))) - 1}]
   if {$count < 1} { return }
+  # An output port keeps a net of its own name: the netlist writer takes a
+  # net named as a port for that port's net, so the net that the port leaves
+  # is renamed and the last repeater's net takes the port's name.
+  set port_name {}
+  if {[string match *dbBTerm* $load]} {
+    set port_name [$load getName]
+    if {[$net getName] eq $port_name} {
+      $net rename "scan_port_driver_$::repeaters"
+    }
+  }
   set previous $net
-  foreach point [repeater_points $driver_xy $load_xy $count] {
+  set points [repeater_points $driver_xy $load_xy $count]
+  foreach point $points {
     set name "scan_repeater_$::repeaters"
     set inst [odb::dbInst_create $::block $::repeater_master $name]
     set half_width [expr {[$::repeater_master getWidth] / 2}]
@@ -101,7 +112,11 @@ proc repeat_link {net driver_xy load} {
     $inst setLocation [expr {round([lindex $point 0]) - $half_width}] [expr {round([lindex $point 1]) - $half_height}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $previous
-    set next [odb::dbNet_create $::block "${name}_net"]
+    set net_name "${name}_net"
+    if {$port_name ne {} && $point eq [lindex $points end]} {
+      set net_name $port_name
+    }
+    set next [odb::dbNet_create $::block $net_name]
     [$inst findITerm Y] connect $next
     set previous $next
     incr ::repeaters
@@ -124,6 +139,34 @@ proc net_driver {net} {
 
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# A net that no port and no input pin reads goes, with its driver when that
+# is a tie cell or a buffer, and then the buffer's input net in turn: the
+# RTL's tied scan_out and the port buffer that placement put on it.
+proc prune {net} {
+  if {[llength [$net getBTerms]]} { return }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![is_buffer $inst]} { continue }
+    if {[is_buffer $inst]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} { lappend inputs $input }
+    }
+    odb::dbInst_destroy $inst
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    prune $input
+  }
 }
 
 proc clock_root {iterm} {
@@ -207,22 +250,8 @@ proc stitch {block chain flops} {
   $scan_out disconnect
   $scan_out connect $previous
   lappend links [list $previous [term_xy $driver] $scan_out]
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set loads 0
-    set ties {}
-    foreach iterm [$tied getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $tied
-    }
+  if {$tied ne "NULL" && $tied ne $previous} {
+    prune $tied
   }
   foreach link $links {
     repeat_link {*}$link
@@ -288,3 +317,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
   repeat_partition_chain $chain
 }
 utl::info FLW 905 "Scan links over $repeater_span um: $repeated_links, with $repeaters repeaters."
+
+# No net may carry a port's name but another net than that port's.
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    utl::error FLW 906 "Net [$named getName] is not the net of port [$bterm getName]."
+  }
+}
