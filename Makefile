@@ -49,7 +49,7 @@ ci: lock model cases function early
 # Each partition goes to GDS and then writes its views from its final
 # database, one corner a session; the capture ends with a closing round on
 # its routed, extracted database first (flow/flow.mk). The top waits for both
-# partitions' views and ends with two closing rounds. With make -j3 the
+# partitions' views and ends with its closing round. With make -j3 the
 # partitions build side by side.
 .PHONY: layout layout-analyzer layout-capture layout-pangolin
 layout-analyzer:

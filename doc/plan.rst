@@ -565,7 +565,7 @@ The 1.0 GHz revision serves the converter vendor's 8 GS/s grade in the next step
 - The partitions' port budgets may be re-split between the levels. The top's pin budgets stay at their shares of the period.
 - The ECO is a script on the base database, so the base's RTL and scripts stay as they are and still rebuild it.
 
-The paths at 1.0 ns on the base databases size each level's round before it runs (``make eco-paths-LEVEL``, r16). The analyzer's base misses by 24.7 ps on 31 endpoints, all one family: the tone saturation registers, launched by the three ``close_shift`` registers whose clock comes 50 ps after the capturing registers'. Its ports keep 64.7 ps or more at 1.0 ns, so the partitions' port budgets keep their split. The analyzer's round met 1.0 ns with 7 threshold swaps (0.02% of its instances; sign-off setup +4.7 ps, r16).
+The paths at 1.0 ns on the base databases size each level's round before it runs (``make eco-paths-LEVEL``, r16). The analyzer's base misses by 24.7 ps on 31 endpoints, all one family: the tone saturation registers, launched by the three ``close_shift`` registers whose clock comes 50 ps after the capturing registers'. Its ports keep 64.7 ps or more at 1.0 ns, so the partitions' port budgets keep their split. The analyzer's round met 1.0 ns with 7 threshold swaps (0.02% of its instances; sign-off setup +4.7 ps, r16). The capture's base misses by 21.3 ps on two endpoints (the ring write-data clock gate's enable and one tone operand register), its ports keep 14.1 ps or more, and its round met 1.0 ns with 16 threshold swaps (0.07% of its instances; sign-off setup +12.2 ps, hold +7.8 ps, r18).
 
 Figures waiting for runs
 ------------------------

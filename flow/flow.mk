@@ -77,16 +77,21 @@ final: route
 # first puts delay buffers ahead of the branches that arrive early on the
 # extracted parasitics. A round routes the whole block again, which moves
 # every wire a little: on r12's top one round left setup at -8.2 ps and hold
-# at -17.7 ps in the flow's final report, so a second round starts from the
-# first one's extracted database. Round N works in BUILD/close/round_N, and
-# the last round's final files replace the level's. OpenROAD reads a script
+# at -17.7 ps in the flow's final report. With CLOSE_ROUNDS above one, each
+# further round starts from the previous one's extracted database. Round N
+# works in BUILD/close/round_N, and the last round's final files replace the
+# level's. OpenROAD reads a script
 # as it runs it, so each round runs a copy of eco/eco.tcl: an edit of the
 # file during a run broke a 1.0 GHz round of r13 at its last step. The first
 # round starts from the flow's own final files, since the level's final.*
 # are the last round's once a call has finished.
 CLOSE_BUILD = $(BUILD)/close
-# The capture's round changes a few nets only (r13), the top's many.
-CLOSE_ROUNDS ?= $(if $(filter pangolin,$(LEVEL)),2,1)
+# One round at every level. The top ran two until r18, where the second
+# round's clock step delayed channel 1's tap, which clocks the 512 stage-1
+# stimulus flops, by 27 ps: their inputs then missed hold by 18.3 ps in its
+# session, its hold repair left them there, and sign-off found 8 of them at
+# SS (-8.6 ps) and 2 slew pins, while the first round's database signed off.
+CLOSE_ROUNDS ?= 1
 CLOSE_HOLD_MARGIN ?= 10
 CLOSE_BUFFER_PERCENT ?= 5
 CLOSE_CLOCK_TCL = $(wildcard $(ROOT)/flow/$(LEVEL)/close_clock.tcl)

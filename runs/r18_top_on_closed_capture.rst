@@ -41,3 +41,56 @@ The first sign-off run (``signoff run signoff/capture_eco.toml -j 4``) failed it
      drop           0.48% VDD, 0.42% VSS (at most 0.8%)
      slew           worst 266.5 ps at SS against 320 ps
      power          64.1 mW; wire length 197,316 um
+
+The top on r15's analyzer and r17's capture
+-------------------------------------------
+
+``make close-pangolin`` (8 threads for the main flow, 12 for the closing rounds) on the analyzer of r15 and the capture's views of r17. The first build (commit 499877c) put repeaters on every scan link over 60 um: 68 links, 122 ``BUFx4``, and placement's repair then found 51 slew violations instead of the trial's scan outputs. Its flow reports read setup +17.8 ps and no scan port among the 16 slew pins. Sign-off on a copy of its first closing round, in a scratch checkout (``-j 3``), passed placement, grid, electrical, IR, LVS, routing, DRC, clocks, sdc, power, gate-level, bench, mutants, levels and goals, and failed on:
+
+- structure, equivalence and rtl: 15 combinational loops and 15 fighting drivers through ``scan_out[0..15]``. The repeaters had moved each output port to a new net and left the old net with the port's name; the netlist writer takes a net named as a port for the port's net, so the written netlist read each port as its first repeater's input. The database itself was connected as intended. Fixed in commit 6fcac92: the last repeater's net takes the port's name, the RTL's tied ``scan_out`` and its port buffer are pruned, and the script stops (FLW-0906) if a net carries a port's name but is not its net (seen to stop once on a database with one net renamed);
+- hold at SS and TT: ``stim_in[216]`` to ``stim_stage1_q[216]`` at -17.5 ps at SS, 32 endpoints (TT -0.5 ps, one endpoint; FF passes). The input budgets count from the register nearest the mean clock arrival (``at_mean_arrival``), which sign-off chose on the vertical channel's lower tap (``u_reg_bridge.edge_readout_rdata_q[14]``, 621.6 ps early at SS), while the stage-1 flops hang on channel 1's tap (about 700 ps late): 5% OCV on the uncommon part of the two latencies. The round's session had read its constraints before its clock step added a delay buffer ahead of most taps, and saw the endpoint at -0.6 ps. ``openroad`` on the round's final database and SPEF with the constraints read again found the same -17.5 ps, and ``repair_timing -hold`` there met it with 77 buffers;
+- record: a new build's figures, not yet recorded.
+
+The build from global placement with commit 6fcac92 followed the same path (the stages' figures repeat at the same thread count): setup +21.6 ps in the main flow's final report, 16 slew pins, detailed route 4,661, 510, 292, 13, 2, 2, 0 violations (39 minutes), hold buffers 2,420 at the tree and 777 after global routing (the global route's repair took 30 minutes), mean arrival at SS about 668 ps with the capture's registers at 667.7 ps. Its closing rounds:
+
+::
+
+   round 1: eco start: setup wns 25.5 ps, hold wns -12.1 ps, 34 failing endpoints
+            eco clocks: hold wns -17.8 ps, 46 failing endpoints (8 branches delayed, one BUFx4 each)
+            eco hold: setup wns 35.2 ps, hold wns -3.1 ps, 1 failing endpoint (125 hold buffers)
+            detailed route 5,018, 558, 334, 15, 11, 5, 0; final report setup +40.2 ps, no slew, hold or setup violation
+   round 2: eco start: setup wns 41.1 ps, hold wns 1.8 ps, 0 failing endpoints
+            eco clocks: hold wns -18.3 ps, 43 failing endpoints (channel 1's tap and five others delayed 27 ps)
+            eco hold: setup wns 40.8 ps, hold wns -18.3 ps, 17 failing endpoints (67 hold buffers, none on the worst)
+            detailed route 4,833, 513, 319, 16, 0; final report setup +37.1 ps, 2 slew pins
+
+``sta`` on round 1's final netlist and SPEF with the constraints read on it: the worst hold at SS is +9.9 ps (``stim_stage1_q[450]``). Round 2's clock step delayed channel 1's tap, which clocks the 512 stage-1 stimulus flops, by 27 ps, and its hold repair inserted 67 buffers on other endpoints while ``stim_stage1_q[450]`` stayed at -18.26 ps through 60 iterations.
+
+Sign-off of both rounds, each on a copy of its final database (``signoff run signoff/pangolin.toml -j 6 --record``, round 1 in a scratch checkout of commit 6fcac92 with the same configuration; round 2's run was stopped once it had failed):
+
+::
+
+   round 2: FAIL electrical: slew on 2 pins at SS, _6269_/A 352.5 ps and hold12500/Y 351.2 ps (at most 320)
+            FAIL slack: hold/func/SS -8.6 ps, stim_in[450] to stim_stage1_q[450], 8 of 7,134 endpoints;
+                        hold/func/FF -0.9 ps, u_readout_buffer.wdata_q[1] to u_readout_buffer.ring_rd_offset[1]
+
+   round 1: SIGNOFF PASS pangolin: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+     setup/func/SS  +48.7 ps   smp_data[19] to capture_data_q[19] (setup_slack_ns recorded over both modes: +42.4 ps)
+     hold/func/FF   +1.8 ps    u_readout_buffer.wdata_q[6] to u_readout_buffer.ring_rd_offset[6] (shift the same)
+     drop           1.54% VDD at wire6539 (102.3, 436.6) um, 1.55% VSS at hold10788 (106.3, 436.9) um (at most 1.7%)
+     slew           worst 314.5 ps at stim_stage1_q[145]/D (at most 320 ps)
+     clocks         16 of 16 (port register skew, clock pin slew, crossings)
+     drc            the deck ran on 194 of the die's 968 windows
+     levels         both partitions' runs PASS on the same GDS and RTL (r15 analyzer, r17 capture)
+     power          163.0 mW at the workload (each analyzer at its own run's 21.29 mW, the capture at 63.21 mW)
+     wire length    537,416 um; 12 exceptions on 50 endpoints
+
+The top therefore closes with one round: ``CLOSE_ROUNDS`` is 1 at every level (``flow/flow.mk``). Round 1 of a one-round call is the same command on the same inputs as round 1 of the two-round call, so the build's closing stamp was written for one round over the existing round 1, and ``make close-pangolin`` then reported the round up to date and took its final files (the same database, byte for byte, as the one signed off). ``runs/signoff.csv`` holds round 1's recorded figures.
+
+Our own checks on this database (commit of this record):
+
+- ``make vt-pangolin STAGE=final``: SLVT 0.2% (at most 35%);
+- ``make check-pangolin STAGE=final``: every item passes (channels 11.07 to 11.77 um, 512 stage-1 and 512 stage-2 flops under their M7 tracks, 1,625 ports on their sides, 2,923 scan flops on chains 20 to 23 of 942, 942, 943 and 96);
+- ``make power-sources``: the committed feed points are the grid's;
+- ``make clocks-pangolin``: FAIL. Register skew over all levels' registers 124.8 ps at SS (615.5 to 740.3 ps, all in the top's own registers; the analyzers 634.7 to 658.7 ps mean, the capture 695.9 ps mean) and 128.1 ps at FF against 60 ps; aclk's mean 24.8 ps before clk's at FF against 20 ps; TT passes on the aclk offset (16.4 ps) and fails register skew. r13: 113.3 ps;
+- ``make flat-timing``: setup passes in both modes at every corner (func +13.7 ps at SS, r13: -22.1 ps); hold fails at FF, -9.1 ps in func and -13.5 ps in shift on four west sample inputs (``smp_data[370]`` to ``capture_data_q[370]``). Flat timing counts the input budgets from the mean over every level's registers, 398.9 ps at FF, against the top's own registers' 411.2 ps from which the top's sign-off counts them;

@@ -84,16 +84,16 @@ pangolin,bench_samples_per_cycle,8
 pangolin,bench_stim_latency_cycles,2
 pangolin,bench_traffic_end_ns,40282
 pangolin,bench_traffic_start_ns,32948
-pangolin,cell_area_um2,2237.08
+pangolin,cell_area_um2,2259.1
 pangolin,core_area_um2,94433.6
 pangolin,die_area_um2,95848.2
 pangolin,excepted_endpoints,50
 pangolin,exceptions,12
-pangolin,hold_slack_ns,0.007406
+pangolin,hold_slack_ns,0.001812
 pangolin,max_delays_ns,8.125
 pangolin,period_ns,1.04167
-pangolin,power_mw,163.09
-pangolin,setup_slack_ns,-0.019161
+pangolin,power_mw,162.996
+pangolin,setup_slack_ns,0.042362
 pangolin,synth_cells,6395
 pangolin,timed_endpoints,15440
-pangolin,wire_length_um,524788
+pangolin,wire_length_um,537416
