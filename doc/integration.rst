@@ -125,8 +125,8 @@ Power
 - The block has one supply pair (``VDD``, ``VSS``) and no power domains. Its M8/M9 mesh carries the power, and its supply pins are on that mesh.
 - The chip must feed the mesh at its bump pitch, no coarser than 50 um, over the whole die, with VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's south-west corner. That gives 36 VDD and 32 VSS bumps. The top's flow writes the feed points, and the block's static drop is checked against them.
 - The block's share of the static drop is 2.5% per rail, from the feed points to the cells. The chip's drop up to the feed points is outside it.
-- Inside the block the 2.5% is split between the levels: at most 0.8% inside each partition and 1.7% in the top's grid down to the partitions' supply pins and its own cells. Measured by sign-off: the analyzer 0.69% on both rails at 960 MHz (r15) and 0.71% at 1.0 GHz (r16), the capture 0.65% and 0.64% (r14); the top 1.84% (VDD) and 2.17% (VSS) in r13, over its share, with the grid changed since (r14) and not yet judged again.
-- Power at the workload, TT: each analyzer 21.3 mW at 960 MHz (r15) and 21.9 mW at 1.0 GHz (r16); the capture 63.2 mW and the top 162.6 mW in all at 960 MHz (r08, r12). The ECO revision's capture and top have not been run.
+- Inside the block the 2.5% is split between the levels: at most 0.8% inside each partition and 1.7% in the top's grid down to the partitions' supply pins and its own cells. Measured by sign-off: the analyzer 0.69% on both rails at 960 MHz (r15) and 0.71% at 1.0 GHz (r16), the capture 0.65% and 0.64% (r14); the top 1.54% (VDD) and 1.55% (VSS) in r18, within its share (1.84% and 2.17% in r13, before the grid changes of r14).
+- Power at the workload, TT: each analyzer 21.3 mW at 960 MHz (r15) and 21.9 mW at 1.0 GHz (r16); the capture 63.2 mW at 960 MHz (r17) and 64.1 mW at 1.0 GHz (r18); the top 163.0 mW in all at 960 MHz (r18). The ECO revision's top has not been run.
 - The highest density is over the ring row along the south edge of the capture (about 2.7 W/mm2 over the macros and their pin channels). The macros draw 64 mW in all at their IR figures. The testbench's workload run gave 21.2 mW for each analyzer and 62.9 mW for the capture at TT (r06), most of it in the SRAMs as their Liberty states it.
 
 Hand-off views
