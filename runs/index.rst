@@ -314,6 +314,28 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 0
      - 24,164 (2,944 cells, 9,129 SRAM)
      - 51.90%
+   * - r18
+     - 6fcac92
+     - pangolin
+     - GDS after two closing rounds, sign-off stopped after its first failures (slew on 2 pins, hold at SS)
+     -
+     -
+     - -8.6 (SS)
+     - 0
+     - not run
+     -
+     -
+   * - r18
+     - 6fcac92
+     - pangolin
+     - GDS after one closing round, whole sign-off: SIGNOFF PASS
+     - +48.7
+     - 0
+     - +1.8
+     - 0
+     - 0 (194 of 968 windows)
+     - 72,983 (2,259 top cells, 70,724 partitions)
+     -
 
 RTL freeze
 ----------
