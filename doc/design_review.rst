@@ -46,7 +46,7 @@ Plan review
      - medium
      - The six ring macros draw 36 mW over 8,427 um2 (4.3 W/mm2). Scaled to 50 um feeds, the top's drop over the ring row is about 3.5% against its 1.7% share, and the 512 M7 stimulus wires also cross that row in the way of the via stacks.
      - 10 um pin channels spread the ring row to 2.7 W/mm2, the M8/M9 straps are doubled over it, the stimulus uses every other M7 track, and the feed points are at the chip's bump pitch, no coarser than 50 um.
-     - Whole sign-off runs. Sign-off's map holds one node for the whole capture, fed at the middle of its M5 pins, so ``flow/pangolin/ir_ring_row.tcl`` reads the top's drop to those pin middles, and the drop inside the ring row is the capture's own. r12: 8.47% (VDD) and 9.45% (VSS), with 0.12 um pins and the top's stacks away from their middle. r13, with 0.408 um pins and an M8 pair centred on their middle: 1.10% (VDD) and 1.46% (VSS), within the top's 1.7% and at the plan's estimate of 1.1% on VDD; the capture's own drop is 0.66% against its 0.8% share. Closed for the ring row; the top's worst node is elsewhere (r13).
+     - Whole sign-off runs. Sign-off's map holds one node for the whole capture, fed at the middle of its M5 pins, so ``flow/pangolin/ir_ring_row.tcl`` reads the top's drop to those pin middles, and the drop inside the ring row is the capture's own. r12: 8.47% (VDD) and 9.45% (VSS), with 0.12 um pins and the top's stacks away from their middle. r13, with 0.408 um pins and an M8 pair centred on their middle: 1.10% (VDD) and 1.46% (VSS), within the top's 1.7% and at the plan's estimate of 1.1% on VDD; the capture's own drop is 0.66% against its 0.8% share. Closed for the ring row; the top's worst node is elsewhere (r13). r18, the signed-off top on r17's capture: 1.10% (VDD) and 1.45% (VSS) over the ring row, the capture's own drop 0.46% and 0.41%, and the top's worst node 1.54% and 1.55% in the north band.
    * - R7
      - medium
      - An analyzer outline sized to 53% from the synthesized cells alone reaches about 57% once scan flops and SRAM hold buffers are in, and 60 to 66% after routing.

@@ -589,7 +589,7 @@ No run has measured the figures below yet. They are the plan's estimates.
      - stays an estimate, since the macros have only a typical view
    * - top drop over the ring row
      - about 1.1%
-     - measured in r13: 1.10% (VDD) and 1.46% (VSS), the top's drop to the capture's pin middles
+     - measured in r13: 1.10% (VDD) and 1.46% (VSS), the top's drop to the capture's pin middles; r18: 1.10% and 1.45%
    * - block power
      - 64 mW in macros, logic not yet known
      - power from the workload run

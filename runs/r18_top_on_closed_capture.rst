@@ -94,3 +94,4 @@ Our own checks on this database (commit of this record):
 - ``make power-sources``: the committed feed points are the grid's;
 - ``make clocks-pangolin``: FAIL. Register skew over all levels' registers 124.8 ps at SS (615.5 to 740.3 ps, all in the top's own registers; the analyzers 634.7 to 658.7 ps mean, the capture 695.9 ps mean) and 128.1 ps at FF against 60 ps; aclk's mean 24.8 ps before clk's at FF against 20 ps; TT passes on the aclk offset (16.4 ps) and fails register skew. r13: 113.3 ps;
 - ``make flat-timing``: setup passes in both modes at every corner (func +13.7 ps at SS, r13: -22.1 ps); hold fails at FF, -9.1 ps in func and -13.5 ps in shift on four west sample inputs (``smp_data[370]`` to ``capture_data_q[370]``). Flat timing counts the input budgets from the mean over every level's registers, 398.9 ps at FF, against the top's own registers' 411.2 ps from which the top's sign-off counts them;
+- ``IR_DIR=build/signoff/pangolin/ir openroad -no_init -exit flow/pangolin/ir_ring_row.tcl``: the drop over the capture's ring row (8.2 to 195.1 um by 13.0 to 99.0 um) is 1.10% on VDD and 1.45% on VSS at the capture's supply node, against the plan's estimate of 1.1% (review finding R6).
