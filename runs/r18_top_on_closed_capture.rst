@@ -95,3 +95,17 @@ Our own checks on this database (commit of this record):
 - ``make clocks-pangolin``: FAIL. Register skew over all levels' registers 124.8 ps at SS (615.5 to 740.3 ps, all in the top's own registers; the analyzers 634.7 to 658.7 ps mean, the capture 695.9 ps mean) and 128.1 ps at FF against 60 ps; aclk's mean 24.8 ps before clk's at FF against 20 ps; TT passes on the aclk offset (16.4 ps) and fails register skew. r13: 113.3 ps;
 - ``make flat-timing``: setup passes in both modes at every corner (func +13.7 ps at SS, r13: -22.1 ps); hold fails at FF, -9.1 ps in func and -13.5 ps in shift on four west sample inputs (``smp_data[370]`` to ``capture_data_q[370]``). Flat timing counts the input budgets from the mean over every level's registers, 398.9 ps at FF, against the top's own registers' 411.2 ps from which the top's sign-off counts them;
 - ``IR_DIR=build/signoff/pangolin/ir openroad -no_init -exit flow/pangolin/ir_ring_row.tcl``: the drop over the capture's ring row (8.2 to 195.1 um by 13.0 to 99.0 um) is 1.10% on VDD and 1.45% on VSS at the capture's supply node, against the plan's estimate of 1.1% (review finding R6).
+- ``make scan-pangolin``: all 24 chains shift through the top's final netlist with the partitions' final netlists (chains 20 to 23 at 942, 942, 943 and 96 flops; the repeaters keep each chain's parity).
+
+Times, for the one-invocation ``make signoff``
+----------------------------------------------
+
+From this record's runs: the top's main flow about 80 minutes at 8 threads (the global route's repair 30 minutes, the detailed route 39), its closing round 26 minutes at 12 threads, its sign-off 38 minutes at ``-j 6`` (DRC the last, 2,260 s); the capture's 1.0 GHz round 28 minutes at 4 threads and its sign-off 15 minutes at ``-j 4``. With r17's capture (about 65 minutes and a 50-minute round) ahead of the top, and the top's 1.0 GHz round and its sign-off after it, the longest chain of ``make signoff`` comes to about six hours, not yet measured whole.
+
+Open after this record
+----------------------
+
+- the top's 1.0 GHz round (``make eco-pangolin``) and its sign-off; its base meets 1.0 ns at SS with the partitions' ECO views (``make eco-paths-pangolin ECO_PATHS_FROM=build``: +8.7 ps, no failing endpoint, ports +25.6 ps in and +19.6 ps out);
+- our clock check over all levels (124.8 ps at SS, aclk 24.8 ps early at FF) and the capture's (77.7 ps);
+- flat hold at FF on the west sample inputs (-9.1 ps func, -13.5 ps shift);
+- one ``make signoff`` from a clean checkout in one invocation.
