@@ -106,6 +106,6 @@ Open after this record
 ----------------------
 
 - the top's 1.0 GHz round (``make eco-pangolin``) and its sign-off; its base meets 1.0 ns at SS with the partitions' ECO views (``make eco-paths-pangolin ECO_PATHS_FROM=build``: +8.7 ps, no failing endpoint, ports +25.6 ps in and +19.6 ps out);
-- our clock check over all levels (124.8 ps at SS, aclk 24.8 ps early at FF) and the capture's (77.7 ps);
+- our clock check over all levels (124.8 ps at SS, aclk 24.8 ps early at FF) and the capture's (77.7 ps). ``sta`` on the final netlist and SPEF at SS (late arrivals): the top's latest registers are the readout buffer's slice 0 (``u_readout_buffer.g_slice[0].slice_q[*]``, up to 777.3 ps), whose gate's branch took a delay buffer at the tree stage on placement estimates and arrives late once routed, and the earliest are register-bridge and stage-1 stimulus flops at 646.3 ps. The closing round's clock step only delays early branches; a late branch keeps its delay buffers;
 - flat hold at FF on the west sample inputs (-9.1 ps func, -13.5 ps shift);
 - one ``make signoff`` from a clean checkout in one invocation.
