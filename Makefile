@@ -186,5 +186,5 @@ vt-%:
 # included, with the kit's layer table.
 gds-image-%:
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/gds_image.py build/$*/final.gds \
-	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp build/$*/final_gds.png 500
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_HOME)/platforms/asap7/lef build/$*/final_gds.png 700
 	convert build/$*/final_gds.png -colors 64 runs/img/$*_final.png

@@ -2,7 +2,7 @@
 
 Pangolin-TSP is a sample trigger and spectral pre-processor for four converters under test, built in ASAP7. Each converter delivers eight 12-bit samples every cycle. Four hardened `analyzer` partitions measure them (windowed statistics, a coherent I/Q tone correlator, step-glitch and limit detection, a missing-code map), and one `capture` partition runs a four-stage trigger sequencer, checks the tone magnitudes and keeps a pre/post-trigger ring of all four streams and an event log. The top, `pangolin`, distributes the samples, carries an AXI4-Lite slave and a 512-bit stimulus pass-through. The base revision is to sign off at 960 MHz (SS, 0.63 V, 100 C) and a timing ECO on the signed-off database is to take it to 1.0 GHz.
 
-![Top level from its GDS, partitions included](runs/img/pangolin_final.png)
+![The top from its GDS (r18), each partition drawn with its own layout: cells grey, M5 red, M6 and M7 hatched, SRAMs and partitions framed](runs/img/pangolin_final.png)
 
 The base revision is **signed off at every level** at 960 MHz: the `analyzer` (r15), the `capture` (r17) and the top `pangolin` on them (r18), each SIGNOFF PASS. The 1.0 GHz revision is signed off for both partitions (r16, r18); the top's 1.0 GHz round has not run. Our own clock checks and flat hold at the fast corner still fail (below). The `analyzer` is **signed off** at 960 MHz (SIGNOFF PASS, r15, rebuilt from an empty build with the same figures as r13 and r14), and its **1.0 GHz ECO revision is signed off** with its own configuration (SIGNOFF PASS at 1.0 ns, r16: 7 threshold swaps, 0.02% of its instances). The `capture` is **signed off** at 960 MHz on the present flow (SIGNOFF PASS, r17: setup +20.4 ps, hold +8.5 ps, drop 0.46%): placed at 0.45 density, with its small gated clocks driven through one buffer each, no rows in the band before the SRAM pins where the supply grid has no stacks, and a closing round whose clock step moves far registers to a copy of their leaf driver; its own clock check still fails (register skew 77.7 ps at SS against 60 ps), and its **1.0 GHz ECO revision is signed off** (SIGNOFF PASS at 1.0 ns, r18: 16 threshold swaps, 0.07% of its instances). The top is **signed off** at 960 MHz (SIGNOFF PASS, r18: setup +48.7 ps, hold +1.8 ps, drop 1.54% VDD and 1.55% VSS against 1.7%, worst slew 314.5 ps), built on those two partitions with repeaters on its long scan links and one closing round. One `make signoff` from a clean checkout in one invocation has not passed: both attempts of r15 stopped, and none has run since; the levels' runs of r15 to r18 were made one by one. Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit 963a448.
 
