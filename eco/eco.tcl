@@ -290,7 +290,13 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set changed [expr {[$net getWire] eq "NULL" || ![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+  # A net of one pin has nothing to route: the top's ten unread AXI address
+  # and protection inputs, and the outputs of two clock buffers in r18's top
+  # that drive no load. Counted as changed, those twelve nets sent the top's
+  # first round, which changed no instance, into a full reroute.
+  set pins [net_pins $net]
+  set unrouted [expr {[$net getWire] eq "NULL" && [llength $pins] > 1}]
+  set changed [expr {$unrouted || ![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins}]
   foreach iterm [$net getITerms] {
     if {[dict exists $touched [[$iterm getInst] getName]]} {
       set changed 1
