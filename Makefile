@@ -85,9 +85,9 @@ HANDOFF_LEVEL = mkdir -p $(HANDOFF)/$(3)/$(1) && \
   cp $(2)/$(1)/views/$(1).lef $(2)/$(1)/views/$(1)_slow.lib $(2)/$(1)/views/$(1)_typical.lib \
     $(2)/$(1)/views/$(1)_fast.lib $(HANDOFF)/$(3)/$(1)/ && \
   for mode in func shift; do \
-    $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1) BUILD=$(CURDIR)/$(2)/$(1) MODE=$$$$mode \
+    $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1) BUILD=$(CURDIR)/$(2)/$(1) MODE=$$mode \
       ANALYZER_VIEWS=$(2)/analyzer/views CAPTURE_VIEWS=$(2)/capture/views \
-      OUT=$(CURDIR)/$(HANDOFF)/$(3)/$(1)/$(1)_$$$$mode.sdc ECO_PERIOD=$(4) handoff-sdc || exit 1; \
+      OUT=$(CURDIR)/$(HANDOFF)/$(3)/$(1)/$(1)_$$mode.sdc ECO_PERIOD=$(4) handoff-sdc || exit 1; \
   done
 HANDOFF_CHAINS = tclsh tb/scan/trace_chains.tcl pangolin 24 $(HANDOFF)/$(2)/pangolin/scan_chains.txt \
   $(1)/pangolin/final.v $(1)/analyzer/final.v $(1)/capture/final.v
@@ -116,9 +116,12 @@ clean:
 # the top is judged after both, whose reports its levels check reads. Every
 # step runs, each run's exit status is kept in build/signoff_status, and the
 # target fails at the end if any step failed.
+# SIGNOFF_FLAGS=--release makes every run a release run, which allows no
+# open item: `make signoff SIGNOFF_FLAGS=--release` is the release.
 SIGNOFF_STATUS := build/signoff_status
+SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$(1) && \
-  { signoff run signoff/$(1).toml -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_STATUS)/$(1); }
+  { signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/$(1); }
 
 .PHONY: signoff-analyzer signoff-capture signoff-pangolin
 signoff-analyzer: layout-analyzer
