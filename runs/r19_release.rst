@@ -1,0 +1,54 @@
+r19: the top's 1.0 GHz round, the hand-off of both revisions, and the release
+=============================================================================
+
+This record gives the top's 1.0 GHz round on r18's signed-off base, the first whole runs of the hand-off, and one ``make signoff`` from a clean checkout in one invocation that built and judged both revisions with every sign-off run a release run (``SIGNOFF_FLAGS=--release``).
+
+The top at 1.0 GHz
+------------------
+
+Paths at 1.0 ns on r18's final netlist and SPEF, with the partitions' 1.0 GHz views (``make eco-paths-pangolin ECO_PATHS_FROM=build``, r18):
+
+::
+
+   pangolin period 1000.000 ps setup wns 8.74 ps tns 0.00 ps failing 0
+
+No endpoint fails, so there is nothing to group by cause and the round's size is zero: the 41.7 ps that the shorter period takes from the base's +48.7 ps (sign-off, r18) leave +7.0 ps, and the partitions' 1.0 GHz views give their ports a little more.
+
+The first round (``make eco-pangolin``, commit 720a2d4, four threads) changed no instance and still began to route the whole top again: the round counts a net as one to route when it has no wire, and twelve nets of the base have none because they have a single pin, the ten unread AXI address and protection inputs (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_awprot``, ``s_axi_arprot``) and the outputs of two clock buffers that drive no load (``clkbuf_1_1__f_clk_tap_south`` and one delay buffer ahead of the readout buffer's slice 0 clock gate). A full reroute moves every wire and had taken back more than its margin on earlier rounds (r13, r18), so the round was stopped in its detailed route. A net of one pin is no longer counted (commit 9e9d5ab). The two loadless clock buffers are a weakness of the top's closing clock step that this record lists and does not repair: they draw clock power and have no timing effect.
+
+The round again (commit 9e9d5ab, four threads, 5 minutes with the finishing steps and the views):
+
+::
+
+   eco start: setup wns 8.7 ps, tns 0.0 ps, 0 failing endpoints, hold wns 1.8 ps, 0 failing endpoints
+   eco swapped: setup wns 8.7 ps, tns 0.0 ps, 0 failing endpoints, hold wns 1.8 ps, 0 failing endpoints
+   eco hold: setup wns 8.7 ps, tns 0.0 ps, 0 failing endpoints, hold wns 1.8 ps, 0 failing endpoints
+   eco: 0 start instances moved or reshaped, 0 nets to route
+
+Changes against the base (``make eco-count-pangolin``): 24,458 base instances, 0 added, 0 removed, 0 resized, 0 moved (0.00% against 3%), 576 clock nets compared with 0 pins rewired. SLVT (``make eco-vt-pangolin``): 137 of 88,878 cells, 0.2% (at most 35%).
+
+``signoff run signoff/pangolin_eco.toml -j 4 --record`` (commit 06fb355) on that round, with the partitions' 1.0 GHz rounds of r16 and r18 and their views:
+
+::
+
+   SIGNOFF PASS pangolin_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+     frozen         5 of 5 items passed (ports, logic, pins, outline, clock tree against r18's base)
+     setup/func/SS  +8.7 ps   u_readout_buffer.addr_q[0] to u_readout_buffer.reg_rdata[17]
+     hold/func/FF   +1.8 ps   u_readout_buffer.wdata_q[6] to u_readout_buffer.ring_rd_offset[6] (shift the same)
+     drop/VDD       1.61 %    (at most 1.7)
+     drop/VSS       1.61 %
+     slew/func/SS   0 pins over; worst stim_stage1_q[145]/D 314.5 ps (at most 320)
+     power          167.1 mW at TT, workload
+     goals          8 of 8, period 1.0 ns, eco_touched_pct 0
+
+So the 1.0 GHz revision of the top is its base with the partitions' 1.0 GHz rounds inside: the ECO touches 7 analyzer cells (r16) and 16 capture cells (r18) and nothing at the top.
+
+Hand-off
+--------
+
+``make handoff-base`` had never run whole. Its first run on the build of r15, r17 and r18 stopped at its first SDC: the mode loop's variable was escaped once too often for the ``$(call)`` in which it stands, so the shell read ``$$`` (its process number) and asked for ``constraints/analyzer_18026mode.sdc``. With that fixed (commit 06fb355), ``make handoff-base`` and ``make handoff-eco`` wrote every view of all three levels and the chain list (24 chains) into a scratch folder, and the ECO revision's SDC sets ``clk`` at 1000 ps where the base's sets 1041.667 ps.
+
+Release bars
+------------
+
+A release run (``--release``) runs every check and allows no open item; the project's own rows in ``signoff/pending`` (clock checks, flat timing) are not sign-off items. ``signoff run signoff/analyzer.toml --release -j 6`` on r15's analyzer: SIGNOFF PASS, 29 passed, in 11 minutes, so ``make signoff SIGNOFF_FLAGS=--release`` makes every sign-off run of ``make signoff`` a release run.
