@@ -125,8 +125,30 @@ Power
 - The block has one supply pair (``VDD``, ``VSS``) and no power domains. Its M8/M9 mesh carries the power, and its supply pins are on that mesh.
 - The chip must feed the mesh at its bump pitch, no coarser than 50 um, over the whole die, with VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's south-west corner. That gives 36 VDD and 32 VSS bumps. The top's flow writes the feed points, and the block's static drop is checked against them.
 - The block's share of the static drop is 2.5% per rail, from the feed points to the cells. The chip's drop up to the feed points is outside it.
-- Inside the block the 2.5% is split between the levels: at most 0.8% inside each partition and 1.7% in the top's grid down to the partitions' supply pins and its own cells. Measured by sign-off: the analyzer 0.69% on both rails at 960 MHz (r15) and 0.71% at 1.0 GHz (r16), the capture 0.65% and 0.64% (r14); the top 1.54% (VDD) and 1.55% (VSS) in r18, within its share (1.84% and 2.17% in r13, before the grid changes of r14).
-- Power at the workload, TT: each analyzer 21.3 mW at 960 MHz (r15) and 21.9 mW at 1.0 GHz (r16); the capture 63.2 mW at 960 MHz (r17) and 64.1 mW at 1.0 GHz (r18); the top 163.0 mW in all at 960 MHz (r18). The ECO revision's top has not been run.
+- Inside the block the 2.5% is split between the levels: at most 0.8% inside each partition and 1.7% in the top's grid down to the partitions' supply pins and its own cells. Measured by sign-off at the workload (VDD, VSS):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level
+       - share
+       - base, 960 MHz
+       - ECO revision, 1.0 GHz
+     * - analyzer
+       - 0.8%
+       - 0.69%, 0.69% (r15)
+       - 0.71%, 0.71% (r16)
+     * - capture
+       - 0.8%
+       - 0.46%, 0.41% (r17)
+       - 0.48%, 0.42% (r18)
+     * - top, down to the partitions' pins
+       - 1.7%
+       - 1.54%, 1.55% (r18)
+       - 1.61%, 1.61% (r19)
+
+  A partition's drop adds to the top's at its supply pins, so the worst cell of the block sees at most 0.71% + 1.61% = 2.32% of the 2.5% in the ECO revision, less where the top's worst point (the north band) is not over that partition's worst cell.
+- Power at the workload, TT: each analyzer 21.3 mW at 960 MHz (r15) and 21.9 mW at 1.0 GHz (r16); the capture 63.2 mW at 960 MHz (r17) and 64.1 mW at 1.0 GHz (r18); the block in all 163.0 mW at 960 MHz (r18) and 167.1 mW at 1.0 GHz (r19).
 - The highest density is over the ring row along the south edge of the capture (about 2.7 W/mm2 over the macros and their pin channels). The macros draw 64 mW in all at their IR figures. The testbench's workload run gave 21.2 mW for each analyzer and 62.9 mW for the capture at TT (r06), most of it in the SRAMs as their Liberty states it.
 
 Hand-off views
@@ -162,5 +184,5 @@ Revisions
 ---------
 
 - The base revision closes at 960 MHz and serves the 7.68 GS/s converter parts.
-- The ECO revision closes at 1.0 GHz and serves the 8 GS/s grade in the next stepping. It is made from the signed-off base database by sizing, Vt swaps and buffering only.
+- The ECO revision closes at 1.0 GHz and serves the 8 GS/s grade in the next stepping. It is made from the signed-off base database by sizing, Vt swaps and buffering only. The round changes 7 cells in each analyzer (r16), 16 in the capture (r18) and none at the top (r19), all threshold swaps in place, so the two revisions' LEF abstracts are the same and their Liberty, SPEF and GDS differ only inside the partitions.
 - Both revisions ship. Logic, outline, pins, macros and clock tree structure are the same in both, so the chip's floorplan and the LEF do not change between them. The Liberty, netlist, SPEF, GDS and SDC differ, and the pin budgets follow the period as in the table above.
