@@ -565,34 +565,34 @@ The 1.0 GHz revision serves the converter vendor's 8 GS/s grade in the next step
 - The partitions' port budgets may be re-split between the levels. The top's pin budgets stay at their shares of the period.
 - The ECO is a script on the base database, so the base's RTL and scripts stay as they are and still rebuild it.
 
-The paths at 1.0 ns on the base databases size each level's round before it runs (``make eco-paths-LEVEL``, r16). The analyzer's base misses by 24.7 ps on 31 endpoints, all one family: the tone saturation registers, launched by the three ``close_shift`` registers whose clock comes 50 ps after the capturing registers'. Its ports keep 64.7 ps or more at 1.0 ns, so the partitions' port budgets keep their split. The analyzer's round met 1.0 ns with 7 threshold swaps (0.02% of its instances; sign-off setup +4.7 ps, r16). The capture's base misses by 21.3 ps on two endpoints (the ring write-data clock gate's enable and one tone operand register), its ports keep 14.1 ps or more, and its round met 1.0 ns with 16 threshold swaps (0.07% of its instances; sign-off setup +12.2 ps, hold +7.8 ps, r18).
+The paths at 1.0 ns on the base databases size each level's round before it runs (``make eco-paths-LEVEL``, r16). The analyzer's base misses by 24.7 ps on 31 endpoints, all one family: the tone saturation registers, launched by the three ``close_shift`` registers whose clock comes 50 ps after the capturing registers'. Its ports keep 64.7 ps or more at 1.0 ns, so the partitions' port budgets keep their split. The analyzer's round met 1.0 ns with 7 threshold swaps (0.02% of its instances; sign-off setup +4.7 ps, r16). The capture's base misses by 21.3 ps on two endpoints (the ring write-data clock gate's enable and one tone operand register), its ports keep 14.1 ps or more, and its round met 1.0 ns with 16 threshold swaps (0.07% of its instances; sign-off setup +12.2 ps, hold +7.8 ps, r18). The top's base, with the partitions' 1.0 GHz views, meets 1.0 ns with +8.7 ps and no failing endpoint, so its round changes nothing (sign-off setup +8.7 ps, hold +1.8 ps, drop 1.61% on both rails, r19). The partitions' port budgets therefore keep the base's split at 1.0 GHz.
 
-Figures waiting for runs
-------------------------
+Estimates and their measurements
+--------------------------------
 
-No run has measured the figures below yet. They are the plan's estimates.
+The plan's estimates that waited longest for a run, and the runs that measured them.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - plan value
-     - replaced by
+     - measured
    * - routed utilization
      - 53% and 52%, projected 52.6% and 52.2% from placement (r02)
-     - utilization check on the first routed partitions
+     - analyzer 54.5% (r15), capture 51.9% (r17), both within 2 points
    * - boundary and stimulus wire delays
      - 85 to 205 ps with drivers
-     - extracted timing
+     - not read out as figures of their own; the paths that carry them meet timing on extracted parasitics at every corner (top setup +48.7 ps at 960 MHz, r18, and +8.7 ps at 1.0 GHz, r19), and the stimulus stage-1 inputs see at most 314.5 ps of slew against 320 ps (r18)
    * - macro timing
      - 240 ps access with derate
      - stays an estimate, since the macros have only a typical view
    * - top drop over the ring row
      - about 1.1%
-     - measured in r13: 1.10% (VDD) and 1.46% (VSS), the top's drop to the capture's pin middles; r18: 1.10% and 1.45%
+     - 1.10% (VDD) and 1.46% (VSS) in r13, the top's drop to the capture's pin middles; 1.10% and 1.45% in r18
    * - block power
      - 64 mW in macros, logic not yet known
-     - power from the workload run
+     - 163.0 mW in all at 960 MHz (r18) and 167.1 mW at 1.0 GHz (r19), TT, workload; SRAM power as their Liberty states it
 
 The other estimates of the plan are now measured:
 
