@@ -52,3 +52,89 @@ Release bars
 ------------
 
 A release run (``--release``) runs every check and allows no open item; the project's own rows in ``signoff/pending`` (clock checks, flat timing) are not sign-off items. ``signoff run signoff/analyzer.toml --release -j 6`` on r15's analyzer: SIGNOFF PASS, 29 passed, in 11 minutes, so ``make signoff SIGNOFF_FLAGS=--release`` makes every sign-off run of ``make signoff`` a release run.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make -j3 signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 06fb355 with an empty ``build/`` (a link to an empty folder), started at 02:24 UTC. About an hour in, the checkout was fast-forwarded to commit 7f10d96, whose only change is the 21 rows of ``runs/signoff.csv`` that the top's 1.0 GHz sign-off run above recorded: a new configuration's record check needs its rows (r16), and only the last sign-off run of the invocation reads them. No input of any build step changed. Two earlier starts of the same invocation were stopped within their first half hour, when the top's ECO round and the hand-off showed the two faults above.
+
+The partitions built side by side at six threads each, the closing rounds at twelve, the top at eight and the ECO rounds at four, as the flow pins them. Stage times, from the logs' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow to GDS and views
+     - closing round
+     - base sign-off
+     - ECO round and views
+     - ECO sign-off
+   * - analyzer
+     - 02:24 to 03:22
+     - none
+     - to 03:32
+     - to 04:24 (whole reroute)
+     - to 04:33
+   * - capture
+     - 02:24 to 03:33
+     - to 04:13
+     - to 04:21
+     - to 05:31 (whole reroute)
+     - to 05:40
+   * - pangolin
+     - 04:13 to 05:51
+     - to 06:22
+     - @@TOPSO@@
+     - to 06:26 (no change)
+     - @@TOPECOSO@@
+
+Verdicts (each run a release run):
+
+::
+
+@@VERDICTS@@
+
+Every figure equals that of the level-by-level runs of r15 to r18 and of the top's 1.0 GHz run above (setup, hold and drop to the tenth of a picosecond or the hundredth of a per cent), so the record check passes on all six runs against the committed ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - hold (ps)
+     - drop VDD / VSS
+     - power (mW)
+   * - analyzer
+     - +17.0 (1041.667 ps)
+     - +10.9
+     - 0.69% / 0.69%
+     - 21.3
+   * - capture
+     - +20.4
+     - +8.5
+     - 0.46% / 0.41%
+     - 63.2
+   * - pangolin
+     - @@TOP@@
+   * - analyzer_eco
+     - +4.7 (1000 ps)
+     - +10.9
+     - 0.71% / 0.71%
+     - 21.9
+   * - capture_eco
+     - +12.2
+     - +7.8
+     - 0.48% / 0.42%
+     - 64.1
+   * - pangolin_eco
+     - @@TOPECO@@
+
+The analyzer's base run gave its lock check N/A: the clone stood where the locked originals could not be found. They were then made reachable from the clone, and the five later runs compared the lock and passed it. CI compares the lock on every level.
+
+Changes of the 1.0 GHz round against the base, per level (``make eco-count-LEVEL`` in this invocation):
+
+@@COUNTS@@
+
+Our own checks, run by the invocation after the sign-off runs:
+
+@@OWN@@
