@@ -336,6 +336,72 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 0 (194 of 968 windows)
      - 72,983 (2,259 top cells, 70,724 partitions)
      -
+   * - r19
+     - 06fb355
+     - analyzer
+     - clean checkout, make signoff, release run: SIGNOFF PASS
+     - +17.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 6,049 (4,259 cells, 1,790 SRAM)
+     - 54.51%
+   * - r19
+     - 06fb355
+     - capture
+     - clean checkout, make signoff with its closing round, release run: SIGNOFF PASS
+     - +20.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 24,164 (2,944 cells, 9,129 SRAM)
+     - 51.90%
+   * - r19
+     - 06fb355
+     - pangolin
+     - clean checkout, make signoff with one closing round, release run: SIGNOFF PASS
+     - +48.7
+     - 0
+     - +1.8
+     - 0
+     - 0 (194 of 968 windows)
+     - 72,983 (2,259 top cells, 70,724 partitions)
+     - 
+   * - r19
+     - 06fb355
+     - analyzer, 1.0 GHz ECO
+     - clean checkout, round on this run's base (7 cells resized), release run at 1.0 ns: SIGNOFF PASS
+     - +4.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 6,049 (4,259 cells, 1,790 SRAM)
+     - 54.51%
+   * - r19
+     - 06fb355
+     - capture, 1.0 GHz ECO
+     - clean checkout, round on this run's base (16 cells resized), release run at 1.0 ns: SIGNOFF PASS
+     - +12.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 24,164 (2,944 cells, 9,129 SRAM)
+     - 51.90%
+   * - r19
+     - 06fb355
+     - pangolin, 1.0 GHz ECO
+     - clean checkout, round on this run's base (no change), release run at 1.0 ns: SIGNOFF PASS
+     - +8.7
+     - 0
+     - +1.8
+     - 0
+     - 0 (194 of 968 windows)
+     - 72,983 (2,259 top cells, 70,724 partitions)
+     - 
 
 RTL freeze
 ----------
@@ -363,3 +429,4 @@ Records
 - r16_eco_partitions.rst: the paths at 1.0 ns on the base databases and the partitions' 1.0 GHz rounds.
 - r17_capture_density_band.rst: the capture's placement density, its small gated clocks, the SRAMs' supply-free band and its closing round's clock step.
 - r18_top_on_closed_capture.rst: the capture's 1.0 GHz round, and the top on r17's closed capture with repeaters on its scan links.
+- r19_release.rst: the top's 1.0 GHz round, the hand-off of both revisions, and make signoff from a clean checkout with every sign-off run a release run.
