@@ -84,15 +84,22 @@ The partitions built side by side at six threads each, the closing rounds at twe
    * - pangolin
      - 04:13 to 05:51
      - to 06:22
-     - @@TOPSO@@
+     - to 07:03
      - to 06:26 (no change)
-     - @@TOPECOSO@@
+     - to 07:19
 
 Verdicts (each run a release run):
 
 ::
 
-@@VERDICTS@@
+   SIGNOFF PASS analyzer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS capture: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS analyzer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS capture_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pangolin: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pangolin_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   make signoff: failed: flat-timing clocks-capture clocks-pangolin
+   Elapsed (wall clock) time: 5:05:20
 
 Every figure equals that of the level-by-level runs of r15 to r18 and of the top's 1.0 GHz run above (setup, hold and drop to the tenth of a picosecond or the hundredth of a per cent), so the record check passes on all six runs against the committed ``runs/signoff.csv``:
 
@@ -115,7 +122,10 @@ Every figure equals that of the level-by-level runs of r15 to r18 and of the top
      - 0.46% / 0.41%
      - 63.2
    * - pangolin
-     - @@TOP@@
+     - +48.7 (42.4 over both modes' items)
+     - +1.8
+     - 1.54% / 1.55%
+     - 163.0
    * - analyzer_eco
      - +4.7 (1000 ps)
      - +10.9
@@ -127,14 +137,80 @@ Every figure equals that of the level-by-level runs of r15 to r18 and of the top
      - 0.48% / 0.42%
      - 64.1
    * - pangolin_eco
-     - @@TOPECO@@
+     - +8.7
+     - +1.8
+     - 1.61% / 1.61%
+     - 167.1
 
 The analyzer's base run gave its lock check N/A: the clone stood where the locked originals could not be found. They were then made reachable from the clone, and the five later runs compared the lock and passed it. CI compares the lock on every level.
 
 Changes of the 1.0 GHz round against the base, per level (``make eco-count-LEVEL`` in this invocation):
 
-@@COUNTS@@
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base instances
+     - added
+     - removed
+     - resized
+     - moved
+     - share against 3%
+     - clock nets compared, pins rewired
+     - SLVT after the round
+   * - analyzer (serves all four instances)
+     - 31,073
+     - 0
+     - 0
+     - 7
+     - 0
+     - 0.02%
+     - 728, 0
+     - 0.2%
+   * - capture
+     - 23,859
+     - 0
+     - 0
+     - 16
+     - 0
+     - 0.07%
+     - 889, 0
+     - 0.3%
+   * - pangolin
+     - 24,458
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.00%
+     - 576, 0
+     - 0.2%
+
+Each level had one round; each round is the level's 1.0 GHz revision.
 
 Our own checks, run by the invocation after the sign-off runs:
 
-@@OWN@@
+::
+
+   power-sources                      PASS (the committed feed points equal the top's grid)
+   scan                               SCAN PASS analyzer, capture, pangolin (24 chains)
+   xcheck                             XCHECK PASS
+   formal                             FORMAL PASS accumulator_gate, table_read_bridge, table_read, map_clear
+   flat-timing                        FAIL: func SS setup +13.7 ps, func FF hold -9.1 ps, shift FF hold -13.5 ps; TT passes in both modes
+   utilization-analyzer, -capture     PASS 54.51% (53 +-2), 51.90% (52 +-2)
+   vt-analyzer, -capture, -pangolin   PASS 0.2%, 0.3%, 0.2%
+   clocks-analyzer                    PASS at every corner
+   clocks-capture                     FAIL at SS: register skew 77.7 ps (380.9 to 458.6 ps); FF and TT pass
+   clocks-pangolin                    FAIL at SS: register skew 124.8 ps (615.5 to 740.3 ps, all in the top's own registers);
+                                      FAIL at FF: aclk's mean 24.8 ps before clk's; TT passes
+   check-analyzer, -capture, -pangolin PASS
+   eco-count-LEVEL, eco-vt-LEVEL      PASS on all three levels
+
+The three failures are those of r17 and r18 to the tenth of a picosecond, and stand in ``signoff/pending`` with their three attempts each. The release therefore goes out with every sign-off run of both revisions passing its release bars and three of our own checks, which are stricter than sign-off's, still failing.
+
+What this run did not do
+------------------------
+
+- The hand-off folders of both revisions were written by this invocation (``build/handoff/base``, ``build/handoff/eco``); no consumer has read them back.
+- The analyzer's base run gave its lock check N/A, as above.
+- The top's two loadless clock buffers stay in both revisions.
