@@ -84,9 +84,9 @@ The partitions built side by side at six threads each, the closing rounds at twe
    * - pangolin
      - 04:13 to 05:51
      - to 06:22
-     - to 07:03
+     - to 06:47
      - to 06:26 (no change)
-     - to 07:19
+     - to 07:13
 
 Verdicts (each run a release run):
 

@@ -8,26 +8,28 @@ Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GH
 
 ## Status
 
-Both revisions are **signed off at every level**: SIGNOFF PASS for `analyzer`, `capture` and `pangolin` at 960 MHz (r15, r17, r18) and for `analyzer_eco`, `capture_eco` and `pangolin_eco` at 1.0 GHz (r16, r18, r19). The 1.0 GHz ECO changes 7 analyzer cells (0.02% of its instances), 16 capture cells (0.07%) and nothing at the top (0.00%), all threshold swaps. Those runs were made level by level; one `make signoff` from a clean checkout in one invocation, with every sign-off run a release run, is recorded in `runs/r19_release.rst`.
+Both revisions are **signed off at every level**, and this is **release 1.0**: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 06fb355, in one invocation of 5 h 05 min, built both revisions and gave SIGNOFF PASS on every release run: `analyzer`, `capture` and `pangolin` at 960 MHz, and `analyzer_eco`, `capture_eco` and `pangolin_eco` at 1.0 GHz (r19, `runs/r19_release.rst`). Every figure equals that of the level-by-level runs r15 to r18. The 1.0 GHz ECO changes 7 analyzer cells (0.02% of its instances), 16 capture cells (0.07%) and nothing at the top (0.00%), all threshold swaps. The same invocation ran our own checks: all pass except three, listed below, so `make signoff` itself ends with `failed: flat-timing clocks-capture clocks-pangolin`.
 
-Open (details in `signoff/pending` and the run records), all in our own checks, which are stricter than sign-off's:
+Open (details in `signoff/pending`, each with its three attempts, and in the run records). The first two are our own checks, which are stricter than sign-off's; their figures are r18's, which r19 repeats exactly:
 - register skew over all levels' registers: 124.8 ps at SS against our 60 ps (r18; the top's own registers 615.5 to 740.3 ps), and the capture's own 77.7 ps at SS (r17); aclk's mean 24.8 ps before clk's at FF against our 20 ps (r18). Sign-off's clock checks (port register skew within 5% of the period, clock pin slew) pass at every level;
 - flat timing across the three levels (r18): setup passes (+13.7 ps), hold fails at FF by 9.1 ps (func) and 13.5 ps (shift) on four west sample inputs into the top's capture copy. Flat timing counts the input budgets from the mean clock arrival over every level's registers, 12 ps earlier at FF than the top's own registers' mean, from which the top's sign-off counts them and passes (+1.8 ps);
 - the mean clock latency at the top, about 650 ps at SS (r18), against the plan's aim of well under 500 ps: the capture's branch (its own insertion 423 ps) sets it;
-- two clock buffers of the top drive no load (r19), a leftover of its closing clock step.
+- two clock buffers of the top drive no load (r19), a leftover of its closing clock step;
+- the hand-off folders that `make` writes (`build/handoff/base`, `build/handoff/eco`; r19) have not been read back by a consumer.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels (frozen at commit 963a448), the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, passing at every level and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
 - every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing;
 - the 1.0 GHz ECO at every level, proved equivalent and judged with its own configuration (`signoff/LEVEL_eco.toml`: the same locked limits, a frozen start at the base's final database, a 1.0 ns period);
-- the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`; r19).
+- the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`; r19);
+- one `make signoff` from a clean checkout in one invocation, with every sign-off run a release run (r19).
 
 ## Targets and results: base revision, 960 MHz
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1041.667 ps at SS | sign-off setup WNS: analyzer +17.0 ps, capture +20.4 ps, top +48.7 ps (flat across the levels +13.7 ps) | r15 a79b3ad; r17 aab458b; r18 6fcac92 (one closing round, 6339b03) |
+| core clock | 1041.667 ps at SS | sign-off setup WNS: analyzer +17.0 ps, capture +20.4 ps, top +48.7 ps (flat across the levels +13.7 ps) | r15 a79b3ad; r17 aab458b; r18 6fcac92 (one closing round, 6339b03); all three again in r19 (06fb355) |
 | hold | no miss at any corner | sign-off hold WNS: analyzer +10.9 ps, capture +8.5 ps, top +1.8 ps; flat across the levels -9.1 ps func and -13.5 ps shift at FF (our check, open) | r15, r17, r18 |
 | throughput | 8 samples per converter per cycle | 8 | bench `workload`, r04; repeated by every sign-off run |
 | ring write rate | 384 bits per cycle | 384 | bench `workload`, r04 |
@@ -47,7 +49,7 @@ Closed:
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 1000 ps at SS | sign-off setup WNS: analyzer +4.7 ps, capture +12.2 ps, top +8.7 ps | r16 0815af4; r18 46c1fbb (configuration 23613b8); r19 9e9d5ab (configuration 06fb355) |
+| core clock | 1000 ps at SS | sign-off setup WNS: analyzer +4.7 ps, capture +12.2 ps, top +8.7 ps | r16 0815af4; r18 46c1fbb (configuration 23613b8); r19 9e9d5ab (configuration 06fb355); all three again in r19's make signoff (06fb355) |
 | hold | no miss at any corner | analyzer +10.9 ps, capture +7.8 ps, top +1.8 ps | r16, r18, r19 |
 | AXI clock | 2000 ps | met in every sign-off run above | r16, r18, r19 |
 | changes | at most 3% of each level's instances added, removed, resized or moved | analyzer 7 resized (0.02%), capture 16 resized (0.07%), top none (0.00%) | r16, r18, r19 |
