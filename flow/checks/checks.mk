@@ -55,23 +55,41 @@ $(CHECKS_BUILD)/estimate/%.v:
 	  || { rm -f $@ $(@:.v=.spef); echo "FAIL netlist and parasitics of $* from $<, see $(@:.v=.log)"; exit 1; }
 
 # FLAT TIMING
-# One session for each mode and corner, so make -j2 runs two at a time.
-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
-	@failed=0; \
+# One session for each mode and corner, so make -j2 runs two at a time. The
+# 1.0 GHz revision is timed alike on its own final files at its own period.
+ECO_FLAT_ENV = ECO_PERIOD=1000 \
+  NETLIST_analyzer=build/eco/analyzer/final.v NETLIST_capture=build/eco/capture/final.v \
+  NETLIST_pangolin=build/eco/pangolin/final.v \
+  SPEF_analyzer=build/eco/analyzer/final.spef SPEF_capture=build/eco/capture/final.spef \
+  SPEF_pangolin=build/eco/pangolin/final.spef
+# $(1) the runs' folder, $(2) the target's name.
+FLAT_VERDICT = @failed=0; \
 	for run in $(FLAT_RUNS); do \
-	  log=$(CHECKS_BUILD)/flat/$$run.log; \
-	  grep -E '^(func|shift) |^(PASS|FAIL) ' $$log || echo "FAIL $$run: no result in $$log"; \
+	  log=$(1)/$$run.log; \
+	  grep -E '^(func|shift) |^port reference |^(PASS|FAIL) ' $$log || echo "FAIL $$run: no result in $$log"; \
 	  tail -n 1 $$log | grep -q '^PASS' || failed=1; \
 	done; \
-	if [ $$failed = 0 ]; then echo "PASS flat timing"; else echo "FAIL flat timing"; exit 1; fi
+	if [ $$failed = 0 ]; then echo "PASS $(2)"; else echo "FAIL $(2)"; exit 1; fi
+# $(1) the runs' folder, $(2) the run, $(3) more settings.
+FLAT_RUN = @mkdir -p $(1) && echo "flat timing $(2)" && \
+	LEVEL=pangolin MODE=$(word 1,$(subst -, ,$(2))) CORNER=$(word 2,$(subst -, ,$(2))) REPORTS=$(1) $(CHECK_ENV) $(3) \
+	  sta -no_init -no_splash -exit flow/checks/flat_timing.tcl > $(1)/$(2).log 2>&1 \
+	  || tail -n 1 $(1)/$(2).log | grep -q '^FAIL' \
+	  || echo "FAIL flat timing $(2) (sta stopped before its verdict)" >> $(1)/$(2).log
+
+.PHONY: flat-timing-eco
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+	$(call FLAT_VERDICT,$(CHECKS_BUILD)/flat,flat timing)
+
+flat-timing-eco: $(addprefix flat-timing-eco-,$(FLAT_RUNS))
+	$(call FLAT_VERDICT,$(CHECKS_BUILD)/flat_eco,flat timing of the 1.0 GHz revision)
+
+flat-timing-eco-%:
+	$(call FLAT_RUN,$(CHECKS_BUILD)/flat_eco,$*,$(ECO_FLAT_ENV))
 
 flat-timing-%: $(ESTIMATED)
-	@mkdir -p $(CHECKS_BUILD)/flat
-	@echo "flat timing $*"
-	@LEVEL=pangolin MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) REPORTS=$(CHECKS_BUILD)/flat $(CHECK_ENV) \
-	  sta -no_init -no_splash -exit flow/checks/flat_timing.tcl > $(CHECKS_BUILD)/flat/$*.log 2>&1 \
-	  || tail -n 1 $(CHECKS_BUILD)/flat/$*.log | grep -q '^FAIL' \
-	  || echo "FAIL flat timing $* (sta stopped before its verdict)" >> $(CHECKS_BUILD)/flat/$*.log
+	$(call FLAT_RUN,$(CHECKS_BUILD)/flat,$*,)
 
 # UTILIZATION
 utilization-%:
@@ -96,5 +114,20 @@ clocks-%: $(ESTIMATED)
 	  tail -n 1 $$log | grep -q '^PASS' || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS clocks $*"; else echo "FAIL clocks $*"; exit 1; fi
+
+# CLOCK CHECK ON A BAD INPUT
+# One leaf buffer of the analyzer's final netlist is given a net that nothing
+# reads, and the clock check must find it.
+.PHONY: clocks-bad
+clocks-bad:
+	@mkdir -p $(CHECKS_BUILD)/clocks_bad
+	@python3 flow/checks/loadless_case.py build/analyzer/final.v $(CHECKS_BUILD)/clocks_bad/analyzer.v
+	@LEVEL=analyzer MODE=func CORNER=typical ESTIMATE_PARASITICS=1 THREADS=$(CHECK_THREADS) \
+	  NETLIST_analyzer=$(CHECKS_BUILD)/clocks_bad/analyzer.v SPEF_analyzer=$(CHECKS_BUILD)/clocks_bad/none.spef \
+	  sta -no_init -no_splash -exit flow/checks/clocks.tcl > $(CHECKS_BUILD)/clocks_bad/clocks.log 2>&1; \
+	  grep "without load\|drive no load" $(CHECKS_BUILD)/clocks_bad/clocks.log; \
+	  if grep -q "clock cells drive no load" $(CHECKS_BUILD)/clocks_bad/clocks.log && tail -n 1 $(CHECKS_BUILD)/clocks_bad/clocks.log | grep -q '^FAIL'; then \
+	    echo "PASS the clock check fails on a clock buffer without load"; \
+	  else echo "FAIL the clock check passed a clock buffer without load"; exit 1; fi
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

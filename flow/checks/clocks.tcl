@@ -71,6 +71,61 @@ foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
   }
 }
 
+# CLOCK CELLS WITHOUT LOAD
+# A buffer, inverter or gate on a clock network must drive some pin; one
+# that drives nothing only burns clock power. The tree builder's dummy loads
+# (clkload*) are the exception, since their output is left open by design to
+# balance a net's load. They are counted apart.
+proc drives_load {pin} {
+  set loaded 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && [$other is_load]} {
+      set loaded 1
+      break
+    }
+  }
+  $iterator finish
+  return $loaded
+}
+set loadless {}
+set dummy_loads 0
+set clock_cells 0
+foreach pattern {BUF* INV* HB* ICG*} {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] {
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set clocked 0
+    foreach pin $inputs {
+      if {[get_property $pin is_clock]} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      continue
+    }
+    incr clock_cells
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[string match clkload* [get_name $cell]] && ![llength [get_nets -quiet -of_objects $outputs]]} {
+      incr dummy_loads
+      continue
+    }
+    foreach pin $outputs {
+      if {![drives_load $pin]} {
+        lappend loadless [get_full_name $cell]
+      }
+    }
+  }
+}
+puts [format "%s %-7s clock cells %d, dummy loads %d, without load %d%s" $level $corner $clock_cells $dummy_loads [llength $loadless] \
+  [expr {[llength $loadless] ? ": [join [lsort $loadless] {, }]" : ""}]]
+if {$clock_cells == 0} {
+  lappend failures "no clock buffer, inverter or gate found"
+}
+if {[llength $loadless]} {
+  lappend failures "[llength $loadless] clock cells drive no load, first [lindex [lsort $loadless] 0]"
+}
+
 # FIGURES
 set means {}
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {

@@ -17,6 +17,40 @@ proc clock_net_driver {net} {
   return NULL
 }
 
+# LEFTOVER BUFFERS
+# A sink moved off a net can leave the buffers that fed only it without any
+# load (three leaf buffers in the analyzer, four of the tree builder's delay
+# buffers in the capture and two buffers at the top, r19). They go, up the
+# chain, as far as a net that still has a load.
+proc clock_prune {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [clock_net_driver $net]
+    if {$loads || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  if {$removed} {
+    utl::info FLW 907 "Clock tree: $removed buffers without load removed."
+  }
+  return $removed
+}
+
 proc clock_sta_pin {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -203,6 +237,7 @@ proc balance_clock_sinks {root_name {sram_early 0.0} {verbose 0} {blocks {}}} {
 
     set moved 0
     set added {}
+    set vacated {}
     dict for {iterm delay} $below {
       set want [expr {$target - $delay}]
       lassign [$iterm getAvgXY] - px py
@@ -240,8 +275,17 @@ proc balance_clock_sinks {root_name {sram_early 0.0} {verbose 0} {blocks {}}} {
       if {$best ne $current && $best_cost < $current_cost - 5.0} {
         $iterm disconnect
         $iterm connect $best
+        lappend vacated [$current getName]
         dict incr added $best
         incr moved
+      }
+    }
+    # The nets left behind are pruned once the pass is over, since the
+    # candidates above may still name them.
+    foreach name [lsort -unique $vacated] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        clock_prune $net
       }
     }
     puts [format "balance_clock_sinks: pass %d, target %.1f ps, %d of %d gates and SRAM buffers moved" \

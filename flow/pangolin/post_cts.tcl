@@ -219,6 +219,7 @@ proc chain_nets {net} {
   }
 }
 
+set vacated {}
 foreach name $tap_names {
   set tap_net [$block findNet $name]
   lassign [clock_tree_walk $tap_net] nets sinks
@@ -243,6 +244,7 @@ foreach name $tap_names {
       }
     }
     if {$best ne [$iterm getNet]} {
+      lappend vacated [[$iterm getNet] getName]
       $iterm disconnect
       $iterm connect $best
       estimate_parasitics -placement
@@ -250,6 +252,16 @@ foreach name $tap_names {
     }
   }
 }
+
+# A moved gate can leave its early delay buffers without load, and the
+# candidates above may name their nets, so they are pruned at the end.
+foreach name [lsort -unique $vacated] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    clock_prune $net
+  }
+}
+estimate_parasitics -placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
