@@ -97,7 +97,7 @@ foreach pattern {BUF* INV* HB* ICG*} {
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
     set clocked 0
     foreach pin $inputs {
-      if {[get_property $pin is_clock]} {
+      if {[llength [get_property $pin clocks]]} {
         set clocked 1
       }
     }
@@ -106,7 +106,13 @@ foreach pattern {BUF* INV* HB* ICG*} {
     }
     incr clock_cells
     set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    if {[string match clkload* [get_name $cell]] && ![llength [get_nets -quiet -of_objects $outputs]]} {
+    set open 1
+    foreach pin $outputs {
+      if {[$pin net] ne "NULL"} {
+        set open 0
+      }
+    }
+    if {[string match clkload* [get_name $cell]] && $open} {
       incr dummy_loads
       continue
     }
