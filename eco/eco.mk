@@ -42,9 +42,10 @@ ECO_RESULTS = $(ECO_BUILD)/$*/results/asap7/$*/base
   $(ECO_LEVELS:%=eco-vt-%) $(ECO_LEVELS:%=eco-paths-%)
 
 # ROUND
-# One round on a copy of the base database: repair at the ECO period, then
-# the flow's own detailed route, fill, final report and GDS merge. The round
-# runs a copy of eco.tcl, since OpenROAD reads a script as it runs it.
+# One round on a copy of the base database: repair at the ECO period, the
+# routing of the nets that changed, fill, the flow's final report and GDS
+# merge. The round runs a copy of eco.tcl, since OpenROAD reads a script as
+# it runs it.
 $(ECO_LEVELS:%=eco-%): eco-%:
 	test -f $(ECO_BASE)/$*/final.odb && test -f $(ECO_BASE)/$*/final.spef
 	$(if $(filter pangolin,$*),test -f $(ECO_BUILD)/analyzer/views/analyzer_slow.lib && test -f $(ECO_BUILD)/capture/views/capture_slow.lib)
@@ -113,5 +114,44 @@ $(ECO_LEVELS:%=eco-paths-%): eco-paths-%:
 	  || { tail -n 5 $(ECO_PATHS_REPORT).log; echo "FAIL paths $*: sta stopped"; exit 1; }
 	@grep "^ports " $(ECO_PATHS_REPORT).log
 	@python3 eco/paths.py $(ECO_PATHS_REPORT).json
+
+# UNTOUCHED ENDPOINTS
+# Each endpoint's setup slack at SS and hold slack at FF before and after a
+# round, on the final netlist and SPEF of each; eco/endpoints.py compares
+# those outside the fan-out of the round's changed instances, which should
+# not move. An ECO round is compared with the base at the ECO period, a
+# closing round with the flow's final files at the base period. At the top
+# of the ECO the partitions' views change too, so every path through them
+# counts as touched.
+ECO_ROUND_NETS = $(ECO_BUILD)/$*/reports/asap7/$*/base/eco_nets.rpt
+CLOSE_ROUND_NETS = build/$*/close/round_1/reports/asap7/$*/base/eco_nets.rpt
+# $(1) output folder, $(2) before or after, $(3) corner, $(4) final files
+# without suffix, $(5) views, $(6) more settings.
+ENDPOINT_RUN = LEVEL=$* CORNER=$(3) NETLIST=$(4).v SPEF=$(4).spef \
+  VIEWS='$(5)' OUT=$(1)/$(2)_$(3).tsv THREADS=$(ECO_THREADS) $(6) \
+  sta -no_init -no_splash -exit eco/endpoints.tcl > $(1)/$(2)_$(3).log 2>&1 \
+  || { tail -n 5 $(1)/$(2)_$(3).log; echo "FAIL endpoints $* $(2) $(3)"; exit 1; }
+# $(1) output folder, $(2) the round's net report, $(3) before, $(4) after,
+# $(5) views before, $(6) views after, $(7) settings of both, $(8) of after.
+ENDPOINTS = @mkdir -p $(1) && test -f $(2) || { echo "FAIL endpoints $*: no $(2)"; exit 1; }; \
+	for corner in slow fast; do \
+	  $(call ENDPOINT_RUN,$(1),before,$$corner,$(3),$(5),$(7)) || exit 1; \
+	  $(call ENDPOINT_RUN,$(1),after,$$corner,$(4),$(6),$(7) CHANGED=$(2) $(8)) || exit 1; \
+	  python3 eco/endpoints.py "$* $$corner" $(1)/before_$$corner.tsv $(1)/after_$$corner.tsv || exit 1; \
+	done; \
+	head -n 3 $(2)
+
+ECO_BASE_VIEWS = $(ECO_BASE)/analyzer/views $(ECO_BASE)/capture/views
+ECO_VIEWS = $(ECO_BUILD)/analyzer/views $(ECO_BUILD)/capture/views
+BASE_VIEWS = build/analyzer/views build/capture/views
+CLOSE_BEFORE = build/$*/results/asap7/$*/base/6_final
+CLOSE_AFTER = build/$*/close/round_1/results/asap7/$*/base/6_final
+
+.PHONY: $(ECO_LEVELS:%=eco-endpoints-%) $(ECO_LEVELS:%=close-endpoints-%)
+$(ECO_LEVELS:%=eco-endpoints-%): eco-endpoints-%:
+	$(call ENDPOINTS,$(ECO_BUILD)/endpoints/$*,$(ECO_ROUND_NETS),$(ECO_BASE)/$*/final,$(ECO_BUILD)/$*/final,$(ECO_BASE_VIEWS),$(ECO_VIEWS),ECO_PERIOD=$(ECO_PERIOD),MACROS_CHANGED=$(if $(filter pangolin,$*),1,0))
+
+$(ECO_LEVELS:%=close-endpoints-%): close-endpoints-%:
+	$(call ENDPOINTS,build/$*/close/endpoints,$(CLOSE_ROUND_NETS),$(CLOSE_BEFORE),$(CLOSE_AFTER),$(BASE_VIEWS),$(BASE_VIEWS),,)
 
 .DEFAULT_GOAL := $(ECO_DEFAULT_GOAL)

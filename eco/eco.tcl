@@ -66,10 +66,37 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# A wire's encoded entries stand for its shapes.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set data {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend data [$wire getData $index]
+  }
+  return [join $data ,]
+}
 set start_nets [dict create]
+set start_wires [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set start_nets [$net getName] [net_pins $net]
+    dict set start_wires [$net getName] [wire_signature $net]
+  }
+}
+
+# SIGNED-OFF WIRES
+# Every signal wire is taken off its net for the edits and given back at
+# the end wherever the net's pins kept their places and shapes. A threshold
+# swap keeps the footprint and the pins, so its nets need no new wire.
+set detached [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    $wire detach
+    dict set detached [$net getName] $wire
   }
 }
 
@@ -284,42 +311,128 @@ foreach inst [$block getInsts] {
     dict set touched $name 1
   }
 }
-set changed_nets 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   # A net of one pin has nothing to route: the top's ten unread AXI address
-  # and protection inputs, and the outputs of two clock buffers in r18's top
-  # that drive no load. Counted as changed, those twelve nets sent the top's
-  # first round, which changed no instance, into a full reroute.
+  # and protection inputs. Counted as changed, they sent the top's first
+  # round of r19, which changed no instance, into a full reroute.
   set pins [net_pins $net]
-  set unrouted [expr {[$net getWire] eq "NULL" && [llength $pins] > 1}]
-  set changed [expr {$unrouted || ![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins}]
+  set unrouted [expr {![dict exists $detached $name] && [llength $pins] > 1}]
+  set edited [expr {$unrouted || ![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins}]
   foreach iterm [$net getITerms] {
     if {[dict exists $touched [[$iterm getInst] getName]]} {
-      set changed 1
+      set edited 1
     }
   }
-  incr changed_nets $changed
+  if {$edited} {
+    lappend changed $net
+  }
 }
-puts "eco: [dict size $touched] start instances moved or reshaped, $changed_nets nets to route"
+puts "eco: [dict size $touched] start instances moved or reshaped, [llength $changed] nets to route"
 
 # ROUTING
-# The first trial rerouted 20 changed nets around their old neighbours and
-# stopped with DRT-1231 (a pin of an untouched net without an access point)
-# after 36 minutes. So once any net changes, every signal wire is removed
-# and the whole block is routed again on its global routes.
+# Only the changed nets are routed; every other net keeps its signed-off
+# wire. The router's own schedule stops at DRT-1231 on a pin of an untouched
+# net: in its second and third passes, which rip up nothing on a net that
+# came routed, a worker still takes in such a net's pin beyond its box with
+# no access point inside it (the analyzer's 1.0 GHz round of r20 on
+# u_results.latched_square[8]/D, the capture's closing round on a scan
+# enable pin, both far from any edit). So the routes are stepped by hand:
+# one pass that routes the nets without wires, then passes that rip up only
+# what a violation touches, with the costs of the router's own schedule.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-if {$changed_nets} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set edited_names [dict create]
+foreach net $changed {
+  dict set edited_names [$net getName] 1
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[dict exists $detached $name] && ![dict exists $edited_names $name]} {
+    [dict get $detached $name] attach $net
+    dict unset detached $name
+  }
+}
+dict for {name wire} $detached {
+  odb::dbWire_destroy $wire
+}
+if {[llength $changed]} {
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1 -single_step_dr {*}$arguments
+  set shape_cost 8
+  set marker_cost 32
+  set schedule [list [list 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1]]
+  foreach {drc_scale fixed_scale} {1 2 2 3 4 10 8 50 16 100} {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      lappend schedule [list 7 $offset 8 [expr {$drc_scale * $shape_cost}] $marker_cost \
+        [expr {$fixed_scale * $shape_cost}] 0.95 0 0]
     }
   }
-  source $::env(SCRIPTS_DIR)/detail_route.tcl
+  set pass 0
+  foreach step $schedule {
+    drt::step_dr {*}$step
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco: routing pass $pass, $violations violations"
+    incr pass
+    if {$violations == 0} {
+      break
+    }
+  }
+  drt::step_end
+  if {$violations} {
+    error "eco: $violations routing violations after $pass passes"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
 }
+
+# ROUTING RECORD
+# The nets routed in this round, and the others whose wires still changed.
+set routed [dict create]
+foreach net $changed {
+  dict set routed [$net getName] 1
+}
+set moved_wires {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $routed $name] || ![dict exists $start_wires $name]} {
+    continue
+  }
+  if {[wire_signature $net] ne [dict get $start_wires $name]} {
+    lappend moved_wires $name
+  }
+}
+set stream [open $::env(REPORTS_DIR)/eco_nets.rpt w]
+puts $stream "instances moved or reshaped: [dict size $touched]"
+puts $stream "nets routed: [dict size $routed]"
+puts $stream "untouched nets whose wires changed: [llength $moved_wires]"
+foreach name [lsort [dict keys $touched]] {
+  puts $stream "instance $name"
+}
+foreach name [lsort [dict keys $routed]] {
+  puts $stream "routed $name"
+}
+foreach name [lsort $moved_wires] {
+  puts $stream "moved $name"
+}
+close $stream
+puts "eco: [dict size $routed] nets routed, [llength $moved_wires] untouched nets whose wires changed"
 
 # FILL AND SUPPLIES
 # The marks come off first: global_connect skips cells marked dont_touch,

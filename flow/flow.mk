@@ -75,9 +75,10 @@ final: route
 # with at most CLOSE_BUFFER_PERCENT of the instances added as buffers. The
 # clock tree keeps its structure; where the level has a close_clock.tcl, that
 # first puts delay buffers ahead of the branches that arrive early on the
-# extracted parasitics. A round routes the whole block again, which moves
-# every wire a little: on r12's top one round left setup at -8.2 ps and hold
-# at -17.7 ps in the flow's final report. With CLOSE_ROUNDS above one, each
+# extracted parasitics. A round routes only the nets that it changed, and
+# every other net keeps its wire (eco/eco.tcl); until r19 it routed the whole
+# block again, which moved every wire a little (on r12's top one round left
+# setup at -8.2 ps and hold at -17.7 ps). With CLOSE_ROUNDS above one, each
 # further round starts from the previous one's extracted database. Round N
 # works in BUILD/close/round_N, and the last round's final files replace the
 # level's. OpenROAD reads a script
