@@ -139,7 +139,7 @@ ENDPOINTS = @mkdir -p $(1) && test -f $(2) || { echo "FAIL endpoints $*: no $(2)
 	  $(call ENDPOINT_RUN,$(1),after,$$corner,$(4),$(6),$(7) CHANGED=$(2) $(8)) || exit 1; \
 	  python3 eco/endpoints.py "$* $$corner" $(1)/before_$$corner.tsv $(1)/after_$$corner.tsv || exit 1; \
 	done; \
-	head -n 3 $(2)
+	head -n 4 $(2)
 
 ECO_BASE_VIEWS = $(ECO_BASE)/analyzer/views $(ECO_BASE)/capture/views
 ECO_VIEWS = $(ECO_BUILD)/analyzer/views $(ECO_BUILD)/capture/views

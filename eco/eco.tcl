@@ -87,18 +87,6 @@ foreach net [$block getNets] {
   }
 }
 
-# SIGNED-OFF WIRES
-# Every signal wire is taken off its net for the edits and given back at
-# the end wherever the net's pins kept their places and shapes. A threshold
-# swap keeps the footprint and the pins, so its nets need no new wire.
-set detached [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set wire [$net getWire]
-    $wire detach
-    dict set detached [$net getName] $wire
-  }
-}
 
 # SURPLUS HOLD BUFFERS
 # A hold buffer put in at an earlier stage can outlive its need once the
@@ -175,6 +163,22 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_start_parasitics
 report_slack incremental
+
+# SIGNED-OFF WIRES
+# Every signal wire is taken off its net for the edits and given back at
+# the end wherever the net's pins kept their places and shapes. A threshold
+# swap keeps the footprint and the pins, so its nets need no new wire. The
+# wires come off only once the global router has read them as its routes:
+# taken off before, they left it a whole capture to route, which it finished
+# congested (GRT-0116).
+set detached [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    $wire detach
+    dict set detached [$net getName] $wire
+  }
+}
 
 # CLOCK BRANCHES
 # The closing round of the base flow may rebalance the clock's branches on
@@ -344,6 +348,14 @@ puts "eco: [dict size $touched] start instances moved or reshaped, [llength $cha
 # enable pin, both far from any edit). So the routes are stepped by hand:
 # one pass that routes the nets without wires, then passes that rip up only
 # what a violation touches, with the costs of the router's own schedule.
+# The global router takes each pin's place from the detailed router's
+# access points, as in the flow's own global route, so these are computed
+# again for the edited cells first. Without them a changed net's guide met a
+# wide pin away from its access point (the capture's closing round stopped
+# with DRT-1231 on the M2 scan enable pin of an SDFHx1 in its first pass).
+set access_arguments {}
+append_env_var access_arguments dbProcessNode -db_process_node 1
+pin_access {*}$access_arguments
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set edited_names [dict create]
 foreach net $changed {
@@ -418,11 +430,20 @@ foreach net [$block getNets] {
     lappend moved_wires $name
   }
 }
+set edited {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [$inst getMaster] \
+      || [dict exists $touched $name]} {
+    lappend edited $name
+  }
+}
 set stream [open $::env(REPORTS_DIR)/eco_nets.rpt w]
+puts $stream "instances added, resized or moved: [llength $edited]"
 puts $stream "instances moved or reshaped: [dict size $touched]"
 puts $stream "nets routed: [dict size $routed]"
 puts $stream "untouched nets whose wires changed: [llength $moved_wires]"
-foreach name [lsort [dict keys $touched]] {
+foreach name $edited {
   puts $stream "instance $name"
 }
 foreach name [lsort [dict keys $routed]] {

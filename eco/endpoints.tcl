@@ -63,11 +63,12 @@ if {[info exists ::env(CHANGED)] && $::env(CHANGED) ne ""} {
         lappend sources $pin
         continue
       }
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} {
-        lappend sources {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
-        lappend sources {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
+      if {[$pin net] eq "NULL"} {
+        continue
       }
+      set net [get_nets -of_objects $pin]
+      lappend sources {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+      lappend sources {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
     }
   }
   puts "endpoints: [llength $names] changed instances named"
@@ -77,11 +78,52 @@ if {[info exists ::env(MACROS_CHANGED)] && $::env(MACROS_CHANGED)} {
     lappend sources {*}[get_pins -of_objects $cell -filter "direction == output"]
   }
 }
+# The fan-out is walked through combinational cells up to registers,
+# macros and output ports.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
 set touched [dict create]
-if {[llength $sources]} {
-  foreach pin [all_fanout -from $sources -endpoints_only -flat] {
-    dict set touched [get_full_name $pin] 1
+set seen [dict create]
+set front $sources
+while {[llength $front]} {
+  set next {}
+  foreach pin $front {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      dict set touched [get_full_name $port] 1
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set reference [get_property $cell ref_name]
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      if {[string match fake* $reference] || $reference in {analyzer capture}} {
+        dict set touched [get_full_name $load] 1
+      } elseif {[dict exists $registers [get_full_name $cell]]} {
+        # A new clock arrival moves the register's own checks and its launches.
+        if {[get_property $load is_clock]} {
+          foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            dict set touched [get_full_name $pin] 1
+          }
+          lappend next {*}$outputs
+        } else {
+          dict set touched [get_full_name $load] 1
+        }
+      } else {
+        lappend next {*}$outputs
+      }
+    }
   }
+  set front $next
 }
 
 # SLACK BY ENDPOINT
