@@ -40,8 +40,16 @@ set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set aclk_outside [at_mean_arrival aclk]
+# They count from the top's own registers, which are all that this level's
+# session times with the partitions as macros. A flat session of the whole
+# block names the same reference through its own port_reference proc.
+if {[info commands port_reference] ne ""} {
+    set clk_outside [port_reference clk]
+    set aclk_outside [port_reference aclk]
+} else {
+    set clk_outside [at_mean_arrival clk]
+    set aclk_outside [at_mean_arrival aclk]
+}
 set budget [expr {0.40 * $shift_period}]
 
 # CORE CLOCK PORTS

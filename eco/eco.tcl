@@ -357,6 +357,20 @@ set access_arguments {}
 append_env_var access_arguments dbProcessNode -db_process_node 1
 pin_access {*}$access_arguments
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# A closing round may route the whole block again once any net changed
+# (ECO_FULL_ROUTE), as every round did until r19: the capture's stopped with
+# DRT-1231 in the first pass of the stepped routes, on the M2 scan enable pin
+# of an SDFHx1 whose net the round had rebuffered, also with the access
+# points computed again before the global route.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) && [llength $changed]}]
+if {$full_route} {
+  set changed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [net_pins $net]] > 1} {
+      lappend changed $net
+    }
+  }
+}
 set edited_names [dict create]
 foreach net $changed {
   dict set edited_names [$net getName] 1
@@ -374,7 +388,9 @@ foreach net [$block getNets] {
 dict for {name wire} $detached {
   odb::dbWire_destroy $wire
 }
-if {[llength $changed]} {
+if {$full_route} {
+  source $::env(SCRIPTS_DIR)/detail_route.tcl
+} elseif {[llength $changed]} {
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1

@@ -75,9 +75,9 @@ final: route
 # with at most CLOSE_BUFFER_PERCENT of the instances added as buffers. The
 # clock tree keeps its structure; where the level has a close_clock.tcl, that
 # first puts delay buffers ahead of the branches that arrive early on the
-# extracted parasitics. A round routes only the nets that it changed, and
-# every other net keeps its wire (eco/eco.tcl); until r19 it routed the whole
-# block again, which moved every wire a little (on r12's top one round left
+# extracted parasitics. A round that changes nothing keeps every wire; one
+# that changes a net routes the whole block again (ECO_FULL_ROUTE, see
+# eco/eco.tcl), which moves every wire a little (on r12's top one round left
 # setup at -8.2 ps and hold at -17.7 ps). With CLOSE_ROUNDS above one, each
 # further round starts from the previous one's extracted database. Round N
 # works in BUILD/close/round_N, and the last round's final files replace the
@@ -110,7 +110,7 @@ CLOSE_STAMP = cat $(RESULTS)/6_final.odb $(ROOT)/eco/eco.tcl $(CLOSE_CLOCK_TCL) 
   $(CLOSE_VIEWS) | sha1sum | cut -c1-40
 # Hold buffers on paths that miss setup are taken out first where their
 # endpoint's hold slack allows, each counted at 60 ps (eco/eco.tcl).
-CLOSE_SETTINGS = ECO_PERIOD= ECO_REPAIR_DESIGN=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
+CLOSE_SETTINGS = ECO_PERIOD= ECO_FULL_ROUTE=1 ECO_REPAIR_DESIGN=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
   ECO_BUFFER_PERCENT=$(CLOSE_BUFFER_PERCENT) ECO_CLOCK_TCL=$(CLOSE_CLOCK_TCL) \
   ECO_UNBUFFER_HOLD=1 ECO_HOLD_BUFFER_DELAY=60 ECO_EXTRA_SDC=$(CLOSE_SDC)
 

@@ -86,9 +86,7 @@ if {[llength $unannotated] && !$estimate} {
 }
 
 # SLACK
-# Setup is judged at the slow corner, hold at the fast one and both at the
-# typical corner.
-set checks [dict get {slow max fast min typical {max min}} $corner]
+set checks {max min}
 set fields {}
 foreach check $checks {
   set kind [dict get {max setup min hold} $check]

@@ -14,6 +14,9 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set estimate [expr {$::env(ESTIMATE_PARASITICS) ne "0"}]
 set sdc constraints/${level}_$mode.sdc
+if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+  set sdc $::env(SDC_FILE)
+}
 set failures {}
 sta::set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 
@@ -104,6 +107,57 @@ dict for {name paths} $instances {
 # The partitions' own constraints give the typical-only SRAM views twice the
 # usual derate. The top's constraints leave that to them, so the flat design
 # gets it here.
+# The 1.0 GHz revision reads the functional constraints at its own period.
+if {[info exists ::env(ECO_PERIOD)] && $::env(ECO_PERIOD) ne ""} {
+  set eco_period $::env(ECO_PERIOD)
+}
+
+# PORT BUDGET REFERENCE
+# The block's port budgets count from the mean clock arrival at the top's own
+# registers, which is what the top's sign-off measures with the partitions as
+# macros. Loaded flat, the registers inside the partitions would enter the
+# mean too (12 ps earlier at FF in r19), so the top's constraints ask this
+# proc for the reference instead. It takes the register nearest that mean at
+# every corner, by the rule of at_mean_arrival.
+proc port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top {}
+  dict for {pin corners} $pins {
+    set owner [lindex [split [sta::get_full_name $pin] /] 0]
+    if {![string match u_analyzer_* $owner] && $owner ne "u_capture"} {
+      dict set top $pin $corners
+    }
+  }
+  if {![dict size $top]} {
+    error "port_reference: $name reaches no register of the top"
+  }
+  set times {}
+  dict for {pin corners} $top {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $top {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {corner time} $means {
+    puts [format "port reference %s %s: mean of %d top registers %.1f ps, %s at %.1f ps off" \
+      $name $corner [dict size $top] [sta::time_sta_ui $time] $label [sta::time_sta_ui $off]]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

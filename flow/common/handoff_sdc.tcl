@@ -24,4 +24,14 @@ if {[llength [all_clocks]] == 0} {
   exit 1
 }
 write_sdc -no_timestamp $::env(OUT)
+
+# The top's constraints also serve the whole block loaded flat, where the
+# SRAMs come in by their typical-only views and take twice the usual derate,
+# as in the partitions' own constraints.
+if {$design eq "pangolin"} {
+  set stream [open $::env(OUT) a]
+  puts $stream "set_timing_derate -cell_delay -early 0.90 \[get_lib_cells {*/fakeram* */fakeregfile*}\]"
+  puts $stream "set_timing_derate -cell_delay -late 1.10 \[get_lib_cells {*/fakeram* */fakeregfile*}\]"
+  close $stream
+}
 puts "handoff_sdc: wrote $::env(OUT)"
