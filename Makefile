@@ -142,15 +142,40 @@ signoff-eco-analyzer: eco-layout-analyzer signoff-analyzer
 signoff-eco-capture: eco-layout-capture signoff-capture
 	$(call SIGNOFF_RUN,capture_eco)
 
-signoff-eco-pangolin: eco-layout-pangolin signoff-eco-analyzer signoff-eco-capture signoff-pangolin
+signoff-eco-pangolin: eco-layout-pangolin signoff-eco-analyzer signoff-eco-capture
 	$(call SIGNOFF_RUN,pangolin_eco)
 
+# OWN CHECKS
+# Each runs as soon as the layout that it reads is built, beside the sign-off
+# runs, and keeps its output and exit status in build/signoff_status. A
+# level's own checks wait for that level alone.
 OWN_CHECKS := power-sources scan xcheck formal flat-timing \
   utilization-analyzer utilization-capture \
   vt-analyzer vt-capture vt-pangolin \
   clocks-analyzer clocks-capture clocks-pangolin \
   check-analyzer check-capture check-pangolin
-ECO_CHECKS := $(foreach level,$(LEVELS),eco-count-$(level) eco-vt-$(level))
+ECO_CHECKS := $(foreach level,$(LEVELS),eco-count-$(level) eco-vt-$(level)) flat-timing-eco
+HANDOFF_CHECKS := handoff-check-base handoff-check-eco
+ALL_CHECKS := $(OWN_CHECKS) $(ECO_CHECKS) $(HANDOFF_CHECKS)
+OWN_RUN = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/own_$(1) && \
+  { $(MAKE) --no-print-directory $(1) STAGE=final > $(SIGNOFF_STATUS)/own_$(1).log 2>&1; \
+    echo $$? > $(SIGNOFF_STATUS)/own_$(1); }
+# $(1) the check, $(2) the revision's layout target.
+OWN_LAYOUT = $(if $(filter %-analyzer,$(1)),$(2)-analyzer,$(if $(filter %-capture,$(1)),$(2)-capture,$(2)-pangolin))
+
+.SECONDEXPANSION:
+$(OWN_CHECKS:%=own-%): own-%: $$(call OWN_LAYOUT,$$*,layout)
+	$(call OWN_RUN,$*)
+
+$(ECO_CHECKS:%=own-%): own-%: $$(call OWN_LAYOUT,$$*,eco-layout)
+	$(call OWN_RUN,$*)
+
+own-handoff-check-base: handoff-base
+	$(call OWN_RUN,handoff-check-base)
+
+own-handoff-check-eco: handoff-eco
+	$(call OWN_RUN,handoff-check-eco)
+
 # $(1) the signoff runs whose status is read, $(2) our own checks, $(3) the
 # target's name.
 SIGNOFF_VERDICT = failed=""; \
@@ -158,21 +183,23 @@ SIGNOFF_VERDICT = failed=""; \
 	  test "$$(cat $(SIGNOFF_STATUS)/$$run 2>/dev/null)" = 0 || failed="$$failed signoff:$$run"; \
 	done; \
 	for check in $(2); do \
-	  $(MAKE) --no-print-directory $$check STAGE=final || failed="$$failed $$check"; \
+	  echo "== $$check"; \
+	  cat $(SIGNOFF_STATUS)/own_$$check.log 2>/dev/null || echo "no output of $$check"; \
+	  test "$$(cat $(SIGNOFF_STATUS)/own_$$check 2>/dev/null)" = 0 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make $(3): failed:$$failed"; exit 1; fi; \
 	echo "make $(3): every step passed"
 
 # The base revision: its hand-off, every level judged whole, our own checks.
-.PHONY: signoff-base
-signoff-base: handoff-base signoff-pangolin
-	$(call SIGNOFF_VERDICT,$(LEVELS),$(OWN_CHECKS),signoff-base)
+.PHONY: signoff-base $(ALL_CHECKS:%=own-%)
+signoff-base: handoff-base signoff-pangolin $(OWN_CHECKS:%=own-%) own-handoff-check-base
+	@$(call SIGNOFF_VERDICT,$(LEVELS),$(OWN_CHECKS) handoff-check-base,signoff-base)
 
-# Both revisions, each level's base before its ECO round: the hand-off of
-# both, every level of both judged whole, our own checks on the base and the
-# ECO's count and SLVT share on every level.
-signoff: handoff-base signoff-pangolin handoff-eco signoff-eco-pangolin
-	$(call SIGNOFF_VERDICT,$(LEVELS) $(LEVELS:%=%_eco),$(OWN_CHECKS) $(ECO_CHECKS),signoff)
+# Both revisions: the hand-off of both, every level of both judged whole, our
+# own checks on the base, and on the 1.0 GHz revision its change count, SLVT
+# share and flat timing on every level, and both hand-offs read back.
+signoff: handoff-base signoff-pangolin handoff-eco signoff-eco-pangolin $(ALL_CHECKS:%=own-%)
+	@$(call SIGNOFF_VERDICT,$(LEVELS) $(LEVELS:%=%_eco),$(ALL_CHECKS),signoff)
 
 # OWN CHECKS
 # The committed feed points must be those that the top's grid gives today.
@@ -180,6 +207,7 @@ power-sources:
 	diff signoff/pangolin_power.toml build/pangolin/power_sources.toml
 
 include tb/scan/scan.mk tb/xcheck/xcheck.mk tb/formal/formal.mk flow/checks/checks.mk eco/eco.mk
+-include flow/handoff/handoff.mk
 
 vt-%:
 	ODB=build/$*/$(or $(STAGE),placed).odb openroad -no_init -exit flow/check_vt.tcl

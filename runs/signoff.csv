@@ -6,18 +6,18 @@ analyzer,bench_samples_per_cycle,8
 analyzer,bench_stim_latency_cycles,2
 analyzer,bench_traffic_end_ns,40282
 analyzer,bench_traffic_start_ns,32948
-analyzer,cell_area_um2,4259.01
+analyzer,cell_area_um2,4258.31
 analyzer,core_area_um2,11175.6
 analyzer,die_area_um2,11639.8
 analyzer,excepted_endpoints,0
 analyzer,exceptions,2
-analyzer,hold_slack_ns,0.010882
+analyzer,hold_slack_ns,0.00967
 analyzer,period_ns,1.04167
-analyzer,power_mw,21.294
-analyzer,setup_slack_ns,0.017011
+analyzer,power_mw,21.2787
+analyzer,setup_slack_ns,0.02057
 analyzer,synth_cells,25994
 analyzer,timed_endpoints,16228
-analyzer,wire_length_um,159235
+analyzer,wire_length_um,159096
 analyzer_eco,bench_cycles,39266
 analyzer_eco,bench_event_latency_cycles,9
 analyzer_eco,bench_ring_bits_per_cycle,384
@@ -25,19 +25,19 @@ analyzer_eco,bench_samples_per_cycle,8
 analyzer_eco,bench_stim_latency_cycles,2
 analyzer_eco,bench_traffic_end_ns,38658
 analyzer_eco,bench_traffic_start_ns,31620
-analyzer_eco,cell_area_um2,4259.01
+analyzer_eco,cell_area_um2,4258.31
 analyzer_eco,core_area_um2,11175.6
 analyzer_eco,die_area_um2,11639.8
-analyzer_eco,eco_touched_pct,0.0236303
+analyzer_eco,eco_touched_pct,0.0810263
 analyzer_eco,excepted_endpoints,0
 analyzer_eco,exceptions,2
-analyzer_eco,hold_slack_ns,0.010882
+analyzer_eco,hold_slack_ns,0.00967
 analyzer_eco,period_ns,1
-analyzer_eco,power_mw,21.9248
-analyzer_eco,setup_slack_ns,0.004688
+analyzer_eco,power_mw,21.9091
+analyzer_eco,setup_slack_ns,0.01616
 analyzer_eco,synth_cells,25994
 analyzer_eco,timed_endpoints,16228
-analyzer_eco,wire_length_um,159235
+analyzer_eco,wire_length_um,159096
 capture,bench_cycles,39266
 capture,bench_event_latency_cycles,9
 capture,bench_ring_bits_per_cycle,384
@@ -45,18 +45,18 @@ capture,bench_samples_per_cycle,8
 capture,bench_stim_latency_cycles,2
 capture,bench_traffic_end_ns,40282
 capture,bench_traffic_start_ns,32948
-capture,cell_area_um2,2944.45
+capture,cell_area_um2,2936.38
 capture,core_area_um2,23485.8
 capture,die_area_um2,24164
 capture,excepted_endpoints,0
 capture,exceptions,2
-capture,hold_slack_ns,0.008482
+capture,hold_slack_ns,0.007289
 capture,period_ns,1.04167
-capture,power_mw,63.2074
-capture,setup_slack_ns,0.02038
+capture,power_mw,63.0732
+capture,setup_slack_ns,0.03218
 capture,synth_cells,15657
 capture,timed_endpoints,17500
-capture,wire_length_um,197308
+capture,wire_length_um,197065
 capture_eco,bench_cycles,39266
 capture_eco,bench_event_latency_cycles,9
 capture_eco,bench_ring_bits_per_cycle,384
@@ -64,19 +64,19 @@ capture_eco,bench_samples_per_cycle,8
 capture_eco,bench_stim_latency_cycles,2
 capture_eco,bench_traffic_end_ns,38658
 capture_eco,bench_traffic_start_ns,31620
-capture_eco,cell_area_um2,2944.46
+capture_eco,cell_area_um2,2936.38
 capture_eco,core_area_um2,23485.8
 capture_eco,die_area_um2,24164
-capture_eco,eco_touched_pct,0.0803213
+capture_eco,eco_touched_pct,0.0201511
 capture_eco,excepted_endpoints,0
 capture_eco,exceptions,2
-capture_eco,hold_slack_ns,0.007825
+capture_eco,hold_slack_ns,0.007289
 capture_eco,period_ns,1
-capture_eco,power_mw,64.1438
-capture_eco,setup_slack_ns,0.012173
+capture_eco,power_mw,64.0035
+capture_eco,setup_slack_ns,0.016005
 capture_eco,synth_cells,15657
 capture_eco,timed_endpoints,17500
-capture_eco,wire_length_um,197316
+capture_eco,wire_length_um,197065
 pangolin,bench_cycles,39266
 pangolin,bench_event_latency_cycles,9
 pangolin,bench_ring_bits_per_cycle,384
