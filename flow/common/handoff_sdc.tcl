@@ -17,6 +17,9 @@ if {[info exists ::env(ECO_PERIOD)] && $::env(ECO_PERIOD) ne ""} {
 }
 set design $::env(DESIGN_NAME)
 set mode $::env(MODE)
+# Without the tree flag the budgets counted from the ideal clock edge, 145
+# to 250 ps ahead of the registers' clock, in every hand-off SDC up to r19.
+set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 if {[llength [all_clocks]] == 0} {
