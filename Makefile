@@ -170,10 +170,11 @@ $(OWN_CHECKS:%=own-%): own-%: $$(call OWN_LAYOUT,$$*,layout)
 $(ECO_CHECKS:%=own-%): own-%: $$(call OWN_LAYOUT,$$*,eco-layout)
 	$(call OWN_RUN,$*)
 
-own-handoff-check-base: handoff-base
+# Each read-back is compared with our flat timing of its revision.
+own-handoff-check-base: handoff-base own-flat-timing
 	$(call OWN_RUN,handoff-check-base)
 
-own-handoff-check-eco: handoff-eco
+own-handoff-check-eco: handoff-eco own-flat-timing-eco
 	$(call OWN_RUN,handoff-check-eco)
 
 # $(1) the signoff runs whose status is read, $(2) our own checks, $(3) the
@@ -207,7 +208,7 @@ power-sources:
 	diff signoff/pangolin_power.toml build/pangolin/power_sources.toml
 
 include tb/scan/scan.mk tb/xcheck/xcheck.mk tb/formal/formal.mk flow/checks/checks.mk eco/eco.mk
--include flow/handoff/handoff.mk
+include flow/handoff/handoff.mk
 
 vt-%:
 	ODB=build/$*/$(or $(STAGE),placed).odb openroad -no_init -exit flow/check_vt.tcl

@@ -164,9 +164,13 @@ early:
 # VIEW_STAGE, for the top. Each corner is written in a session of its own
 # with only its own libraries loaded, because with several corners loaded
 # every model takes the slow clock-to-output. ASAP7's typical corner is TT.
+# The top's settings list the partitions' slow models as its additional
+# libraries, so its typical corner takes their typical ones instead (its
+# typical model of r19 was written on the partitions' slow models).
 VIEW_STAGE ?= placed
 VIEWS = $(BUILD)/views
-TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(subst PLACEHOLDER,SL,$$(TC_NLDM_LIB_FILES_T)) $$(ADDITIONAL_LIBS)
+TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(subst PLACEHOLDER,SL,$$(TC_NLDM_LIB_FILES_T)) \
+  $$(subst _slow.lib,_typical.lib,$$(ADDITIONAL_LIBS))
 
 views: view-slow view-typical view-fast
 
