@@ -70,8 +70,10 @@ layout: layout-pangolin
 # Each revision's views go to a folder of their own: build/handoff/base from
 # the base's final databases, build/handoff/eco from the 1.0 GHz ECO's. For
 # every level: GDS, netlist, SPEF, the LEF abstract, a timing model per
-# corner and the SDC of each mode, written as plain SDC on the final
-# database (flow/common/handoff_sdc.tcl); at the top the scan chain list
+# corner and the SDC of each mode and corner, written as plain SDC on the
+# final database with that corner alone loaded, so that each port budget
+# names the reference register that sign-off takes at that corner
+# (flow/common/handoff_sdc.tcl); at the top the scan chain list
 # over all levels. The kit's extraction rules hold one RC
 # corner, so one SPEF serves the three timing corners. The ECO revision also
 # carries the ECO's scripts.
@@ -84,11 +86,11 @@ HANDOFF_LEVEL = mkdir -p $(HANDOFF)/$(3)/$(1) && \
   cp $(2)/$(1)/final.spef $(HANDOFF)/$(3)/$(1)/$(1).spef && \
   cp $(2)/$(1)/views/$(1).lef $(2)/$(1)/views/$(1)_slow.lib $(2)/$(1)/views/$(1)_typical.lib \
     $(2)/$(1)/views/$(1)_fast.lib $(HANDOFF)/$(3)/$(1)/ && \
-  for mode in func shift; do \
-    $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1) BUILD=$(CURDIR)/$(2)/$(1) MODE=$$mode \
+  for mode in func shift; do for corner in slow typical fast; do \
+    $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=$(1) BUILD=$(CURDIR)/$(2)/$(1) MODE=$$mode CORNER=$$corner \
       ANALYZER_VIEWS=$(2)/analyzer/views CAPTURE_VIEWS=$(2)/capture/views \
-      OUT=$(CURDIR)/$(HANDOFF)/$(3)/$(1)/$(1)_$$mode.sdc ECO_PERIOD=$(4) handoff-sdc || exit 1; \
-  done
+      OUT=$(CURDIR)/$(HANDOFF)/$(3)/$(1)/$(1)_$${mode}_$$corner.sdc ECO_PERIOD=$(4) handoff-sdc || exit 1; \
+  done; done
 HANDOFF_CHAINS = tclsh tb/scan/trace_chains.tcl pangolin 24 $(HANDOFF)/$(2)/pangolin/scan_chains.txt \
   $(1)/pangolin/final.v $(1)/analyzer/final.v $(1)/capture/final.v
 
@@ -155,7 +157,7 @@ OWN_CHECKS := power-sources scan xcheck formal flat-timing \
   clocks-analyzer clocks-capture clocks-pangolin \
   check-analyzer check-capture check-pangolin
 ECO_CHECKS := $(foreach level,$(LEVELS),eco-count-$(level) eco-vt-$(level)) flat-timing-eco
-HANDOFF_CHECKS := handoff-check-base handoff-check-eco
+HANDOFF_CHECKS := handoff-check-base handoff-check-eco handoff-check-bad
 ALL_CHECKS := $(OWN_CHECKS) $(ECO_CHECKS) $(HANDOFF_CHECKS)
 OWN_RUN = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/own_$(1) && \
   { $(MAKE) --no-print-directory $(1) STAGE=final > $(SIGNOFF_STATUS)/own_$(1).log 2>&1; \
@@ -192,9 +194,12 @@ SIGNOFF_VERDICT = failed=""; \
 	echo "make $(3): every step passed"
 
 # The base revision: its hand-off, every level judged whole, our own checks.
+own-handoff-check-bad: handoff-base
+	$(call OWN_RUN,handoff-check-bad)
+
 .PHONY: signoff-base $(ALL_CHECKS:%=own-%)
-signoff-base: handoff-base signoff-pangolin $(OWN_CHECKS:%=own-%) own-handoff-check-base
-	@$(call SIGNOFF_VERDICT,$(LEVELS),$(OWN_CHECKS) handoff-check-base,signoff-base)
+signoff-base: handoff-base signoff-pangolin $(OWN_CHECKS:%=own-%) own-handoff-check-base own-handoff-check-bad
+	@$(call SIGNOFF_VERDICT,$(LEVELS),$(OWN_CHECKS) handoff-check-base handoff-check-bad,signoff-base)
 
 # Both revisions: the hand-off of both, every level of both judged whole, our
 # own checks on the base, and on the 1.0 GHz revision its change count, SLVT

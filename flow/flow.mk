@@ -183,10 +183,12 @@ view-slow view-typical view-fast: view-%:
 	  TREE=$(if $(filter floorplan placed,$(VIEW_STAGE)),0,1)
 
 # HAND-OFF CONSTRAINTS
-# One mode's SDC (MODE) of the final database, written to OUT.
+# One mode's SDC (MODE) of the final database at one corner (CORNER),
+# written to OUT.
 handoff-sdc:
 	test -f $(BUILD)/final.odb && test -f $(BUILD)/final.spef
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(MODE) \
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(MODE)_$(CORNER) \
+	  CORNERS=$(CORNER) TYPICAL_LIB_FILES='$(TYPICAL_LIBS)' \
 	  ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef MODE=$(MODE) OUT=$(OUT) ECO_PERIOD=$(ECO_PERIOD)
 	test -s $(OUT)
 

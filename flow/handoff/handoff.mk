@@ -68,7 +68,7 @@ readback-timing-%:
 	  REPORTS=$$folder THREADS=$(READBACK_THREADS) \
 	    sta -no_init -no_splash -exit flow/handoff/timing.tcl > $$log 2>&1; \
 	  $(call READBACK_VERDICT,$$log,handoff timing $$run); \
-	  $(call READBACK_SDC_MESSAGES,$$log,pangolin_$(word 2,$(subst -, ,$*)).sdc)
+	  $(call READBACK_SDC_MESSAGES,$$log,pangolin_$(word 2,$(subst -, ,$*))_$(word 3,$(subst -, ,$*)).sdc)
 
 # readback-liberty-REVISION-CORNER: the model's hold arcs against the
 # reference arrivals of the functional session at that corner.
@@ -76,7 +76,7 @@ readback-liberty-%:
 	@revision=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	  folder=$(READBACK_HANDOFF)/$$revision/pangolin; log=$(READBACK)/$$revision/liberty_$$corner.log; rm -f $$log; \
 	  echo "handoff liberty $$revision $$corner"; \
-	  tclsh flow/handoff/liberty_hold.tcl $$folder/pangolin_$$corner.lib $$folder/pangolin.lef $$folder/pangolin_func.sdc \
+	  tclsh flow/handoff/liberty_hold.tcl $$folder/pangolin_$$corner.lib $$folder/pangolin.lef $$folder/pangolin_func_$$corner.sdc \
 	    $(READBACK)/$$revision/timing/reference_func_$$corner.txt $(READBACK)/$$revision/liberty_$$corner.rpt > $$log 2>&1; \
 	  $(call READBACK_VERDICT,$$log,handoff liberty $$corner)
 
@@ -175,16 +175,16 @@ bad-hold: $(BAD_ARRIVALS)
 	@tclsh flow/handoff/bad_copy.tcl raise-hold $(BAD_SOURCE)/pangolin/pangolin_fast.lib $(READBACK_BAD)/hold/pangolin/pangolin_fast.lib \
 	  $(BAD_ARRIVALS)
 	@folder=$(READBACK_BAD)/hold/pangolin; \
-	  tclsh flow/handoff/liberty_hold.tcl $$folder/pangolin_fast.lib $$folder/pangolin.lef $$folder/pangolin_func.sdc \
+	  tclsh flow/handoff/liberty_hold.tcl $$folder/pangolin_fast.lib $$folder/pangolin.lef $$folder/pangolin_func_fast.sdc \
 	    $(BAD_ARRIVALS) $(READBACK_BAD)/hold/liberty.rpt > $(READBACK_BAD)/hold/liberty.log 2>&1; \
 	  $(call BAD_EXPECT,hold,$(READBACK_BAD)/hold/liberty.log,miss )
 
 bad-sdc-line: $(BAD_ARRIVALS)
 	@$(call BAD_COPY,sdc_line)
-	@rm $(READBACK_BAD)/sdc_line/pangolin/pangolin_func.sdc
-	@tclsh flow/handoff/bad_copy.tcl bad-line $(BAD_SOURCE)/pangolin/pangolin_func.sdc $(READBACK_BAD)/sdc_line/pangolin/pangolin_func.sdc
+	@rm $(READBACK_BAD)/sdc_line/pangolin/pangolin_func_fast.sdc
+	@tclsh flow/handoff/bad_copy.tcl bad-line $(BAD_SOURCE)/pangolin/pangolin_func_fast.sdc $(READBACK_BAD)/sdc_line/pangolin/pangolin_func_fast.sdc
 	@folder=$(READBACK_BAD)/sdc_line/pangolin; \
-	  tclsh flow/handoff/liberty_hold.tcl $$folder/pangolin_fast.lib $$folder/pangolin.lef $$folder/pangolin_func.sdc \
+	  tclsh flow/handoff/liberty_hold.tcl $$folder/pangolin_fast.lib $$folder/pangolin.lef $$folder/pangolin_func_fast.sdc \
 	    $(BAD_ARRIVALS) $(READBACK_BAD)/sdc_line/liberty.rpt > $(READBACK_BAD)/sdc_line/liberty.log 2>&1; \
 	  $(call BAD_EXPECT,sdc-line,$(READBACK_BAD)/sdc_line/liberty.log,invalid command name)
 

@@ -18,7 +18,7 @@ foreach name $levels {
   set ::env(SPEF_$name) $revision/$name/$name.spef
 }
 set ::env(LEVEL) $level
-set ::env(SDC_FILE) $revision/$level/${level}_$::env(MODE).sdc
+set ::env(SDC_FILE) $revision/$level/${level}_$::env(MODE)_$::env(CORNER).sdc
 set ::env(ESTIMATE_PARASITICS) 0
 # The hand-off SDC holds its period as a figure.
 unset -nocomplain ::env(ECO_PERIOD)
