@@ -172,13 +172,25 @@ Each revision is delivered with its own set of views: ``make`` writes the base r
    * - SPEF
      - extracted parasitics of every level, one set, since the kit's extraction rules hold one RC corner; it serves all three timing corners
    * - SDC
-     - constraints of each mode, ``func`` and ``shift``, written as plain SDC on the level's final database, so that the port budgets that count from the mean clock arrival stand as figures with their reference register; the ECO revision's at 1.0 GHz
+     - constraints of each mode (``func``, ``shift``) and corner (``slow``, ``typical``, ``fast``), ``LEVEL_MODE_CORNER.sdc``, written as plain SDC on the level's final database with that corner alone loaded, so that the port budgets stand as figures with the reference register of that corner (see Port budgets); the top's also carries the SRAM derates and times the whole block flat; the ECO revision's at 1.0 GHz
    * - scan chains
      - chain list over all levels with the length and inversion of each chain
    * - ECO scripts
      - in the ECO revision only: the round's script, its recipe and its change count against the base database
 
 The timing and power figures of the block rest on memory macros that have only a typical view, with a 10% derate, so the Liberty views are estimates in that respect.
+
+Hand-off read-back
+------------------
+
+We read each revision's folder back as the chip team will, from the folder, the installed tools and the ASAP7 kit alone (``make handoff-check-base``, ``make handoff-check-eco``; scripts in ``flow/handoff/``, logs in ``build/rb_check/``). ``make signoff`` runs both.
+
+- Layout. KLayout reads each level's GDS with its LEF. The GDS has one top cell with the level's name, its die box (layer 235/0) equals the LEF's SIZE and lies within the outline goal, every port shape of every LEF pin is a pin box on the same metal with a label of its name, and every pin box and label belongs to a LEF pin. The LEF's obstructions and antenna figures are not compared.
+- Timing. OpenSTA loads the three netlists flat with their SPEF and the top's SDC of each mode and corner, through the same session as our flat timing (``flow/checks/flat_timing.tcl`` with ``SDC_FILE``), and gives setup and hold WNS at SS, TT and FF in both modes. The figures must equal our flat timing of the same revision within 0.1 ps of rounding plus the arrival difference of the two sessions' reference registers, which the session reads. A missing file or SPEF, a message while a SPEF or the SDC is read, an unannotated loaded driver or an item of ``check_setup`` fails the read-back. A negative slack is our flat check's verdict, not the read-back's.
+- The block's Liberty models. Every input of ``pangolin_CORNER.lib`` with a hold arc to ``clk`` or ``aclk`` must meet it when its data changes at the reference register's early clock arrival of that corner with a minimum delay of 0. The report gives the margin of each port by die edge. The SDC's 8 ps hold uncertainty is left to the chip's own analysis.
+- Test. The 24 chains are traced again from ``scan_out[k]`` back to ``scan_in[k]`` through the folder's netlists and compared with ``pangolin/scan_chains.txt`` entry by entry (length and inversion), with every scan flop on exactly one chain. The shift itself is simulated by ``make scan`` on the build's netlists, not here.
+
+``make handoff-check-bad`` runs each read-back on a copy of the base folder with one fault and passes only when each fails with its own message: a LEF pin moved 0.2 um, a partition SPEF left out, two chain entries swapped, a hold arc of the fast model raised above the reference arrival, and an unknown line in an SDC. The read-back does not simulate the netlists, does not run DRC or LVS on the GDS, and does not compare the Liberty models' delay arcs with the netlists.
 
 Revisions
 ---------

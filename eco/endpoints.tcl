@@ -95,7 +95,11 @@ while {[llength $front]} {
       continue
     }
     dict set seen $name 1
-    set net [get_nets -quiet -of_objects $pin]
+    if {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
     if {![llength $net]} {
       continue
     }
