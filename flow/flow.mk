@@ -174,13 +174,20 @@ TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(subst PLACEHOLDER,SL,$$(TC_NLDM_LIB_FILE
 
 views: view-slow view-typical view-fast
 
+# A view replaces the level's only where its content changed, since the top's
+# flow runs again from synthesis on any newer view (a second make signoff
+# would otherwise rebuild the top).
 view-slow view-typical view-fast: view-%:
 	test -f $(BUILD)/$(VIEW_STAGE).odb && test -f $(BUILD)/$(VIEW_STAGE).sdc
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS)_$* && mkdir -p $(VIEWS) $(VIEWS)_$*
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/pangolin/views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  CORNERS=$* TYPICAL_LIB_FILES='$(TYPICAL_LIBS)' VIEWS=$(VIEWS) \
+	  CORNERS=$* TYPICAL_LIB_FILES='$(TYPICAL_LIBS)' VIEWS=$(VIEWS)_$* \
 	  ODB=$(BUILD)/$(VIEW_STAGE).odb STAGE_SDC=$(BUILD)/$(VIEW_STAGE).sdc STAGE_SPEF=$(BUILD)/$(VIEW_STAGE).spef \
 	  TREE=$(if $(filter floorplan placed,$(VIEW_STAGE)),0,1)
+	for file in $(VIEWS)_$*/*; do \
+	  cmp -s $$file $(VIEWS)/$$(basename $$file) || cp -p $$file $(VIEWS)/ || exit 1; \
+	done
+	rm -rf $(VIEWS)_$*
 
 # HAND-OFF CONSTRAINTS
 # One mode's SDC (MODE) of the final database at one corner (CORNER),

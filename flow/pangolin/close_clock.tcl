@@ -113,6 +113,21 @@ proc close_insert {name loads location} {
   [$inst findITerm Y] connect $output
 }
 
+proc close_remove {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc close_delay {name loads measure target} {
   set count 0
   lassign [[lindex $loads 0] getAvgXY] - x y
@@ -129,10 +144,21 @@ proc close_delay {name loads measure target} {
     }
     set buffer_name clk_close_${name}_$index
     close_insert $buffer_name $loads $location
-    set loads [list [[[ord::get_db_block] findInst $buffer_name] findITerm A]]
     close_update
     set previous $mean
     set mean [{*}$measure]
+    # A branch is never brought back once late, so a buffer that carries it
+    # more than 5 ps past the target comes out again. In r20 one buffer took
+    # channel 1's tap from 19.4 ps early to 7.4 ps late: the 512 stage-1
+    # stimulus flops that it clocks then missed hold on their inputs, whose
+    # budgets count from the mean, by 8.4 ps after the round's hold repair.
+    if {$mean > $target + 5.0} {
+      close_remove $buffer_name
+      close_update
+      set mean $previous
+      break
+    }
+    set loads [list [[[ord::get_db_block] findInst $buffer_name] findITerm A]]
     set step [expr {max(1.0, $mean - $previous)}]
     incr count
     if {$count > 12} {
