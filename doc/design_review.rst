@@ -87,3 +87,38 @@ A second review of the plan found four more cases. Each is closed by a rule that
      - Register writes cannot align the timestamps of the two copies on the chip, because the two writes are separate transactions and land in different cycles.
      - ``TS_LOAD`` mode 2 loads a staged preset at the copy's next trigger and mode 3 at the next rising edge of ``xtrig_in``, so both copies load on one hardware edge with their fixed cycle offset.
      - ``sequencer``
+
+Hand-off review
+---------------
+
+Reading release 1.0 as the chip team that receives it found four more faults. Each is closed by the flow or the hand-off and covered by a check in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix in the design
+     - covered by
+   * - H1
+     - high
+     - Flat timing counted the top's port budgets from the mean clock arrival over every level's registers, the top's sign-off from the top's own registers, 12 ps later at FF. The same west sample inputs failed hold by 9.1 ps in one and passed by 1.8 ps in the other (r18), and the hand-off named neither.
+     - One reference for the block: at each corner, the register nearest the mean clock arrival of the top's own registers, as the top's sign-off measures it. The hand-off SDC of each mode and corner names it, and flat timing asks for the same register.
+     - ``make flat-timing`` and ``make flat-timing-eco`` at every corner in both modes; the hand-off read-back's timing and model hold checks (r20)
+   * - H2
+     - medium
+     - A timing ECO of 7 threshold swaps removed every signal wire of the analyzer and routed it again for 52 minutes (r19), so every endpoint had to be read again.
+     - The rounds give every wire back to its net where the net kept its pins, and route the others alone. The closing rounds still route the whole block once a net changes (``signoff/pending``, row ``close-route``).
+     - ``eco_nets.rpt`` and ``make eco-endpoints-LEVEL``: 0 nets routed and no untouched endpoint moved in the partitions' 1.0 GHz rounds (r20)
+   * - H3
+     - low
+     - A clock sink moved to a better tree net left the buffers that fed only it without load: two at the top (r19), three in the analyzer and four in the capture.
+     - The clock steps remove a vacated net's buffers up the chain once each balancing pass ends.
+     - Our clock check fails on any clock cell without load at every level; ``make clocks-bad`` (r20)
+   * - H4
+     - high
+     - Nothing read the hand-off folders. Their SDC counted every port budget from the ideal clock edge, 145 to 250 ps ahead of the registers' clock, because the constraints were read without the tree flag, and the top's typical model was written on the partitions' slow models.
+     - The SDC is written with the tree flag, one file per mode and corner, and the top's typical model on the partitions' typical ones. Each folder is read back from itself alone.
+     - ``make handoff-check-base``, ``make handoff-check-eco`` and ``make handoff-check-bad`` (r20)

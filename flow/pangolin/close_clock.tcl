@@ -147,12 +147,15 @@ proc close_delay {name loads measure target} {
     close_update
     set previous $mean
     set mean [{*}$measure]
-    # A branch is never brought back once late, so a buffer that carries it
-    # more than 5 ps past the target comes out again. In r20 one buffer took
-    # channel 1's tap from 19.4 ps early to 7.4 ps late: the 512 stage-1
-    # stimulus flops that it clocks then missed hold on their inputs, whose
-    # budgets count from the mean, by 8.4 ps after the round's hold repair.
-    if {$mean > $target + 5.0} {
+    # A tap's registers capture the block's inputs, whose budgets count from
+    # the mean, and a branch is never brought back once late, so a buffer
+    # that carries a tap more than 5 ps past the target comes out again. In
+    # r20 one buffer took channel 1's tap from 19.4 ps early to 7.4 ps late:
+    # the 512 stage-1 stimulus flops that it clocks then missed hold on their
+    # inputs by 8.4 ps after the round's hold repair. A partition's branch
+    # keeps its buffer: without it the analyzers at 18 ps early missed setup
+    # from the scan inputs by 42.4 ps in flat timing.
+    if {[string match clk_tap_buffer_* $name] && $mean > $target + 5.0} {
       close_remove $buffer_name
       close_update
       set mean $previous
