@@ -93,10 +93,10 @@ CLOSE_BUILD = $(BUILD)/close
 # session, its hold repair left them there, and sign-off found 8 of them at
 # SS (-8.6 ps) and 2 slew pins, while the first round's database signed off.
 CLOSE_ROUNDS ?= 1
-# The rounds repair hold in the functional mode alone. At the top the shift
-# mode's reference register lies up to 6.4 ps before the functional one at
-# SS (aclk, r20), so its round repairs 20 ps past zero.
-CLOSE_HOLD_MARGIN ?= $(if $(filter pangolin,$(LEVEL)),20,10)
+# The rounds repair hold in the functional mode alone, 10 ps past zero. At
+# 20 ps the top's round reached its buffer limit (1196 hold buffers, 5% of
+# its instances) and stopped (RSZ-0060, r20).
+CLOSE_HOLD_MARGIN ?= 10
 CLOSE_BUFFER_PERCENT ?= 5
 CLOSE_CLOCK_TCL = $(wildcard $(ROOT)/flow/$(LEVEL)/close_clock.tcl)
 CLOSE_SDC = $(wildcard $(ROOT)/flow/$(LEVEL)/close.sdc)
