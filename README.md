@@ -8,22 +8,28 @@ Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GH
 
 ## Status
 
-Both revisions are **signed off at every level**, and this is **release 1.0**: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 06fb355, in one invocation of 5 h 05 min, built both revisions and gave SIGNOFF PASS on every release run: `analyzer`, `capture` and `pangolin` at 960 MHz, and `analyzer_eco`, `capture_eco` and `pangolin_eco` at 1.0 GHz (r19, `runs/r19_release.rst`). Every figure equals that of the level-by-level runs r15 to r18. The 1.0 GHz ECO changes 7 analyzer cells (0.02% of its instances), 16 capture cells (0.07%) and nothing at the top (0.00%), all threshold swaps. The same invocation ran our own checks: all pass except three, listed below, so `make signoff` itself ends with `failed: flat-timing clocks-capture clocks-pangolin`.
+**Release 1.0** (commit 78cb467, r19) stays the release: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout signed off both revisions at every level. This checkout holds the work toward **release 1.1**, whose release run from a clean checkout has not been made yet. What changed from 1.0, and why (r20, `runs/r20_handoff_readback.rst`; review rows H1 to H4 in `doc/design_review.rst`):
+- one clock reference for the block's port budgets: at each corner the register nearest the mean clock arrival of the top's own registers, which the top's sign-off measures. The hand-off SDC comes per mode and corner and names it, and flat timing asks for the same register instead of the mean over every level's registers (12 ps earlier at FF in r19, where the same west inputs failed hold flat and passed it in sign-off). Flat timing now judges setup and hold at every corner and also runs on the 1.0 GHz revision;
+- the ECO rounds keep every signed-off wire whose net kept its pins, so the partitions' 1.0 GHz rounds (all threshold swaps) route nothing and no endpoint outside their edits moves (0.00 ps). The closing rounds still route the whole block once a net changes (open, below);
+- the clock steps remove the buffers that a moved sink leaves without load, and our clock check fails on any clock cell without load at every level;
+- the hand-off is read back from its folder alone: KLayout on each GDS against its LEF, OpenSTA on the netlists, SPEF and SDC against our flat timing, the top's Liberty models' hold arcs against the reference, and the chain list traced again. The first read-back found two faults of 1.0's hand-off: every SDC counted its port budgets from the ideal clock edge (read without the tree flag), and the top's typical model was written on the partitions' slow models. Both are fixed;
+- `make signoff` runs our own checks beside the sign-off runs and the two revisions' top sign-offs side by side, so that the release run fits a working day.
 
-Open (details in `signoff/pending`, each with its three attempts, and in the run records). The first two are our own checks, which are stricter than sign-off's; their figures are r18's, which r19 repeats exactly:
-- register skew over all levels' registers: 124.8 ps at SS against our 60 ps (r18; the top's own registers 615.5 to 740.3 ps), and the capture's own 77.7 ps at SS (r17); aclk's mean 24.8 ps before clk's at FF against our 20 ps (r18). Sign-off's clock checks (port register skew within 5% of the period, clock pin slew) pass at every level;
-- flat timing across the three levels (r18): setup passes (+13.7 ps), hold fails at FF by 9.1 ps (func) and 13.5 ps (shift) on four west sample inputs into the top's capture copy. Flat timing counts the input budgets from the mean clock arrival over every level's registers, 12 ps earlier at FF than the top's own registers' mean, from which the top's sign-off counts them and passes (+1.8 ps);
-- the mean clock latency at the top, about 650 ps at SS (r18), against the plan's aim of well under 500 ps: the capture's branch (its own insertion 423 ps) sets it;
-- two clock buffers of the top drive no load (r19), a leftover of its closing clock step;
-- the hand-off folders that `make` writes (`build/handoff/base`, `build/handoff/eco`; r19) have not been read back by a consumer.
+Measured on r20's partitions: analyzer setup +20.6 ps and hold +9.7 ps at 960 MHz, +16.2 ps and +9.7 ps at 1.0 GHz with 24 threshold swaps (0.08%); capture +32.2 ps and +7.3 ps, and +16.0 ps and +7.3 ps with 4 swaps (0.02%). All four are SIGNOFF PASS.
+
+Open (details in `signoff/pending`, each with its three attempts, and in the run records):
+- the top of r20 at 960 MHz and 1.0 GHz: its closing round was run three times in r20 (the clock step's rule for late branches, `flow/pangolin/close_clock.tcl`), and the sign-off and flat timing of its last round are not in this record; release 1.0's top (r19) is the last signed-off one;
+- flat timing across the levels on r20's second closing round of the top: setup -42.4 ps at SS (scan inputs into an analyzer without its delay buffer), hold -0.4 ps in func and -8.4 ps in shift at SS; the round that followed keeps the partitions' delay buffers;
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, the best so far), and over all levels 124.8 ps (r18); aclk's mean before clk's at FF (r18: 24.8 ps against our 20 ps). Sign-off's clock checks pass at every level;
+- the mean clock latency at the top, about 650 ps at SS, against the plan's aim of well under 500 ps;
+- the closing rounds route the whole block again once a net changes: the detailed router stopped with DRT-1231 on routing only the changed nets of the capture's round in three attempts (row `close-route`).
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels (frozen at commit 963a448), the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, passing at every level and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
-- every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing;
+- every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing (r19; the partitions again in r20);
 - the 1.0 GHz ECO at every level, proved equivalent and judged with its own configuration (`signoff/LEVEL_eco.toml`: the same locked limits, a frozen start at the base's final database, a 1.0 ns period);
-- the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`; r19);
-- one `make signoff` from a clean checkout in one invocation, with every sign-off run a release run (r19).
+- no clock cell without load at any level (r20) and the hand-off read-back with its faulty copies (`make handoff-check-bad`).
 
 ## Targets and results: base revision, 960 MHz
 
@@ -86,6 +92,6 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, passed again on commit 8038bb8, passed in about 21 minutes on commit 3256e3d (the wider partition straps), in 22 minutes on commit 4ad2ddd (the top signed off), and in 21 minutes on commit 63875ce (release 1.0), each from a clean clone with an empty HOME.
 
-`make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, each mode's SDC and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and the ECO's change count and SLVT share on every level, and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round at each level that has one: the capture and the top). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, and `make gds-image-LEVEL` draws a level's picture from its GDS.
+`make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and corner and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and, on the ECO revision, its change count, SLVT share and flat timing, reads both hand-off folders back (`make handoff-check-base`, `handoff-check-eco`, `handoff-check-bad`), and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. Each of our checks starts as soon as the layout that it reads is built and runs beside the sign-off runs, and the two revisions' top sign-offs run side by side, so the release is run as `make -j4 signoff SIGNOFF_FLAGS=--release`. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round at each level that has one: the capture and the top). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, `make eco-endpoints-LEVEL` and `close-endpoints-LEVEL` compare the slack of every endpoint outside a round's edits before and after it, and `make gds-image-LEVEL` draws a level's picture from its GDS.
 
-Our own checks stand where `signoff` measures nothing: `make scan` (shift through every chain of every level on the final netlists, Icarus with cell models generated from the kit's Liberty), `make xcheck` (four-state reset simulation of the RTL top in Icarus), `make formal` (equivalence proofs of the surviving mutants with sby), `make flat-timing` (OpenSTA on all three final netlists with each level's SPEF, both modes, three corners), `make utilization-LEVEL`, `make vt-LEVEL`, `make clocks-LEVEL`, `make check-LEVEL` and `make power-sources`. Each was seen to fail once on a bad input.
+Our own checks stand where `signoff` measures nothing: `make scan` (shift through every chain of every level on the final netlists, Icarus with cell models generated from the kit's Liberty), `make xcheck` (four-state reset simulation of the RTL top in Icarus), `make formal` (equivalence proofs of the surviving mutants with sby), `make flat-timing` and `make flat-timing-eco` (OpenSTA on all three final netlists of a revision with each level's SPEF, both modes, setup and hold at three corners, the port budgets counted from the top's reference register), `make utilization-LEVEL`, `make vt-LEVEL`, `make clocks-LEVEL` (also failing on any clock cell without load, `make clocks-bad`), `make check-LEVEL`, `make power-sources` and the hand-off read-backs (`flow/handoff/`). Each was seen to fail once on a bad input.
