@@ -33,6 +33,8 @@ Closed:
 
 ## Targets and results: base revision, 960 MHz
 
+The two tables give release 1.0's figures, each with its run. r20's partition figures are listed under Status.
+
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | core clock | 1041.667 ps at SS | sign-off setup WNS: analyzer +17.0 ps, capture +20.4 ps, top +48.7 ps (flat across the levels +13.7 ps) | r15 a79b3ad; r17 aab458b; r18 6fcac92 (one closing round, 6339b03); all three again in r19 (06fb355) |
