@@ -402,6 +402,50 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 0 (194 of 968 windows)
      - 72,983 (2,259 top cells, 70,724 partitions)
      - 
+   * - r20
+     - 145e1bd
+     - analyzer
+     - rebuilt with the clock prune: SIGNOFF PASS
+     - +20.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,091 (4,301 cells, 1,790 SRAM)
+     - 54.50%
+   * - r20
+     - 145e1bd
+     - analyzer, 1.0 GHz
+     - ECO round that keeps its wires (24 swaps, 0 nets routed): SIGNOFF PASS
+     - +16.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,091
+     - 54.50%
+   * - r20
+     - 145e1bd
+     - capture
+     - rebuilt with the clock prune, closing round routed whole: SIGNOFF PASS
+     - +32.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,180 (3,051 cells, 9,129 SRAM)
+     - 51.86%
+   * - r20
+     - 145e1bd
+     - capture, 1.0 GHz
+     - ECO round that keeps its wires (4 swaps, 0 nets routed): SIGNOFF PASS
+     - +16.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,180
+     - 51.86%
 
 RTL freeze
 ----------
@@ -430,3 +474,4 @@ Records
 - r17_capture_density_band.rst: the capture's placement density, its small gated clocks, the SRAMs' supply-free band and its closing round's clock step.
 - r18_top_on_closed_capture.rst: the capture's 1.0 GHz round, and the top on r17's closed capture with repeaters on its scan links.
 - r19_release.rst: the top's 1.0 GHz round, the hand-off of both revisions, and make signoff from a clean checkout with every sign-off run a release run.
+- r20_handoff_readback.rst: the clock prune, ECO rounds that keep their wires and the attempts to route only the changed nets of a closing round, one port budget reference, the hand-off read back, the partitions rebuilt and three closing rounds of the top.
