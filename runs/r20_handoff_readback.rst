@@ -114,3 +114,36 @@ Both partitions were built again (the clock prune changes their trees). Sign-off
      - 4 resized (0.02%)
 
 The analyzer's base missed 1.0 ns by 21.1 ps on 32 endpoints (r19's by 24.7 ps on 31) and its round took 24 swaps where r16's took 7. Our clock check passes on the analyzer and fails on the capture at SS with 71.0 ps of register skew (383.5 to 454.6 ps) against 60 ps, the best figure of that row so far (r08: 72.9 ps).
+
+The top's closing round
+-----------------------
+
+The top was built again on the new partitions (commit 145e1bd; flow final setup -6.8 ps and hold -14.7 ps on 40 endpoints before its closing round, on extracted parasitics). Its round was run four times, each on the same flow database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - clock step
+     - after hold repair
+     - outcome
+   * - 1 (r19's rules)
+     - channel 1's tap from 19.4 ps early to 7.4 ps late with one buffer; every branch within half a buffer of 686.3 ps at SS
+     - -8.4 ps on 21 endpoints, all stimulus stage-1 flops (257 hold buffers, RSZ-0064)
+     - flat timing at FF: hold -4.8 ps (``stim_in[62]`` to ``stim_stage1_q[62]``); the west inputs +14.8 ps
+   * - 2 (no branch past the mean by more than 5 ps)
+     - channel 1's tap, the analyzers 2 and 3 and two more taps keep no buffer (the analyzers at 668.5 and 667.3 ps)
+     - +9.5 ps, no failing endpoint
+     - flat timing: setup -42.4 ps at SS (``scan_in[8]`` to ``u_analyzer_2/.../square_sum_a6[18]/SI``, the analyzer's clock 18 ps early), hold -0.4 ps in func and -8.4 ps in shift at SS (``s_axi_wvalid`` to ``u_axi_slave.request_target[0]``)
+   * - 3 (rule 2 for the top's own taps only, hold repaired 20 ps past zero)
+     -
+     - stopped at the buffer limit (1196 hold buffers, RSZ-0060)
+     - no database
+   * - 4 (rule 2 for the top's own taps only, hold 10 ps past zero)
+     - channel 1's tap keeps no buffer, the partitions keep theirs
+     - +9.5 ps, no failing endpoint
+     - see below
+
+Round 1's flat reading at FF in func, with the new reference: the top's 2,827 clk registers average 416.2 ps, and the reference is ``capture_data_q[343]`` (0.0 ps from the mean). So the top's copy of the samples for the capture sits at the mean, not among the late registers. An input delay counted from a register's clock gets no reconvergence credit in OpenSTA (0.0 ps in the report), and none is due: the outside register that launches the data hangs on the chip's tree, not on the block's trunk.
+
+The shift mode's references differ from the functional ones, because fewer registers are clocked in shift (2,368 on clk and 13 on aclk at the top): at SS the aclk reference lies at 636.9 ps in shift and 643.3 ps in func. The round repairs hold in the functional mode alone, which left round 2's AXI inputs 8.4 ps short in shift.
