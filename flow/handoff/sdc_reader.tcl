@@ -22,7 +22,7 @@ proc read_handoff_sdc {path} {
   foreach command {
     current_design set_units create_generated_clock set_propagated_clock
     set_clock_uncertainty set_clock_latency set_clock_transition set_clock_groups set_clock_sense
-    set_output_delay set_driving_cell set_drive set_load set_input_transition set_case_analysis
+    set_output_delay set_driving_cell set_drive set_load set_input_transition
     set_timing_derate set_max_delay set_min_delay set_multicycle_path set_disable_timing
     set_max_transition set_max_capacitance set_max_fanout set_fanout_load set_port_fanout_number
     set_ideal_network set_sense set_data_check set_logic_zero set_logic_one set_logic_dc
@@ -34,6 +34,7 @@ proc read_handoff_sdc {path} {
   $reader alias create_clock sdc_reader::clock
   $reader alias set_input_delay sdc_reader::input_delay
   $reader alias set_false_path sdc_reader::false_path
+  $reader alias set_case_analysis sdc_reader::case_analysis
 
   set sdc_reader::result [dict create clocks {} input {} hold_exempt {}]
   set code [catch {$reader eval $text} message]
@@ -148,6 +149,18 @@ namespace eval sdc_reader {
     }
     foreach port [names ports [lindex $args end]] {
       dict set result input $port $clock [list reference $reference delay $delay]
+    }
+  }
+
+  # A port held at a constant in the mode (scan_en, scan_mode) has no hold
+  # check in it either.
+  proc case_analysis {value objects} {
+    variable result
+    if {[llength $objects] == 2 && [lindex $objects 0] ne "ports"} {
+      return
+    }
+    foreach port [names ports $objects] {
+      dict set result hold_exempt $port 1
     }
   }
 
