@@ -446,6 +446,28 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      - 0
      - 12,180
      - 51.86%
+   * - r20
+     - a4170f1
+     - pangolin
+     - fourth closing round (own taps kept at or before the mean): SIGNOFF FAIL on one port register's skew (59.6 ps against 52.1 ps)
+     - +46.8
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 95,848 (2,230 own cells)
+     -
+   * - r20
+     - a4170f1
+     - pangolin, flat
+     - flat timing across the levels, port budgets from the top's reference register
+     - +20.6
+     - 0
+     - func +0.1, shift -9.8
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------

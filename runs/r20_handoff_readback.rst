@@ -147,3 +147,70 @@ The top was built again on the new partitions (commit 145e1bd; flow final setup 
 Round 1's flat reading at FF in func, with the new reference: the top's 2,827 clk registers average 416.2 ps, and the reference is ``capture_data_q[343]`` (0.0 ps from the mean). So the top's copy of the samples for the capture sits at the mean, not among the late registers. An input delay counted from a register's clock gets no reconvergence credit in OpenSTA (0.0 ps in the report), and none is due: the outside register that launches the data hangs on the chip's tree, not on the block's trunk.
 
 The shift mode's references differ from the functional ones, because fewer registers are clocked in shift (2,368 on clk and 13 on aclk at the top): at SS the aclk reference lies at 636.9 ps in shift and 643.3 ps in func. The round repairs hold in the functional mode alone, which left round 2's AXI inputs 8.4 ps short in shift.
+
+The fourth round, judged
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pangolin.toml -j 6 --record`` (commit a4170f1):
+
+::
+
+   SIGNOFF FAIL pangolin (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   fail port_skew/func/SS/clk: 0.059561 ns (at most 0.052084), u_readout_buffer.failed_q$_SDFFE_PN0P_/CLK at 0.7085, mean 0.649; 1 of 1842 port registers over
+   figures: setup_slack_ns=0.046803 hold_slack_ns=5.7e-05 power_mw=162.69 die_area_um2=95848
+
+Every other check passes, slack included (setup +46.8 ps, hold +0.06 ps). The 1.0 GHz round on this base changed nothing (0 nets routed, 0 instances touched) and its sign-off fails on the same register. The fourth round keeps the top's own taps at or before the mean, so the mean fell to 649.0 ps at SS while the late registers stayed. r19's top, whose round carried every branch within half a buffer of the mean, passed this check. The register's own branch was not read in this record.
+
+Flat timing on the fourth round (``make flat-timing``), with the reference register of each corner:
+
+::
+
+   port reference clk slow: mean of 2827 top registers 649.0 ps, u_reg_bridge.middle_capture_rdata_q[1]/CLK at 1.4 ps off
+   func  slow    setup WNS     20.6 ps   hold  WNS      0.1 ps
+   func  typical setup WNS    114.5 ps   hold  WNS      4.1 ps
+   func  fast    setup WNS    166.2 ps   hold  WNS      0.3 ps
+   shift slow    setup WNS   2098.8 ps   hold  WNS     -9.8 ps   (stim_in[62] to stim_stage1_q[62])
+   shift typical setup WNS   2348.1 ps   hold  WNS     -3.9 ps
+   shift fast    setup WNS   2484.4 ps   hold  WNS     -3.3 ps
+
+The functional mode passes at every corner. In shift, 2,368 of the top's 2,827 clk registers are clocked in flat timing and their reference lies 9.3 ps earlier at SS (639.7 ps), so the stimulus inputs, which the round left at +0.1 ps in func, miss by as much. The top's own sign-off passes hold in shift on the same database; the two sessions' shift references were not compared in this record. Flat timing of the 1.0 GHz revision was not run.
+
+Our clock check on the whole block: 6,322 clock cells, 2,018 dummy loads, none without load; register skew 120.2 ps at SS (603.3 to 723.4 ps) against 60 ps, and aclk's mean 23.6 ps before clk's at FF against 20 ps.
+
+The hand-off read back
+----------------------
+
+``make handoff-base`` wrote the base folder from the fourth round, with the SDC per mode and corner, and ``make handoff-check-base`` read it back (read-back scripts of commit 0a40279):
+
+::
+
+   PASS handoff layout analyzer / capture / pangolin
+   PASS handoff chains: 24 chains, 21788 scan flops, every entry as listed
+   PASS handoff timing func slow ... shift fast          (six runs)
+   west   420 ports, worst smp_data[179]   hold 337.0 ps, reference 388.4 ps, margin +51.4 ps, 0 misses   (FF)
+   north  581 ports, worst stim_in[62]     hold 342.1 ps, reference 388.4 ps, margin +46.3 ps, 0 misses
+   east    25 ports, worst scan_in[20]     hold 333.6 ps, reference 388.4 ps, margin +54.8 ps, 0 misses, 4 exempt
+   PASS handoff timing against the flat check (build/checks/flat)
+   PASS handoff read-back base
+
+Every figure of the read-back's timing equals our flat timing's (difference 0.0 ps against a tolerance of 0.1 ps): with one SDC per corner, both name the same reference register. The first read of the models' hold arcs failed on ``scan_en`` and ``scan_mode``, which the functional SDC holds at 0 and gives no input delay; a port held constant by the mode's case analysis now counts as one without a hold check. ``make handoff-check-bad``:
+
+::
+
+   PASS bad case lef-pin: failed as expected: analyzer: LEF pin clk M5 (50.504 120.336) (50.528 120.420): no GDS pin box there
+   PASS bad case chain: failed as expected: entry 0: listed "1 949 1", traced "0 948 0"
+   PASS bad case hold: failed as expected: miss s_axi_arvalid aclk hold 438.4 ps, reference 350.0 ps, margin -88.5 ps
+   PASS bad case sdc-line: failed as expected: ... invalid command name "set_input_delay_budget"
+   PASS bad case spef: failed as expected: func fast: no SPEF for u_analyzer_0 at build/rb_bad/spef/analyzer/analyzer.spef
+   PASS every bad case failed on its fault
+
+The 1.0 GHz hand-off was not written in this record.
+
+What failed or went unchecked
+-----------------------------
+
+- The top of r20 fails sign-off's port register skew on one register (above), in both revisions; release 1.0's top stays the last signed-off one.
+- Flat timing misses hold in shift on the stimulus inputs (-9.8 ps at SS); the 1.0 GHz revision's flat timing and hand-off were not run.
+- The closing rounds still route the whole block once a net changes (``signoff/pending``, row ``close-route``).
+- ``make scan``, ``make xcheck``, ``make formal``, ``power-sources`` and the check, SLVT and utilization scripts of the top were not run on r20's top.
+- No ``make signoff`` from a clean checkout was run: the release run of 1.1 is still to be made.

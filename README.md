@@ -18,9 +18,9 @@ Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GH
 Measured on r20's partitions: analyzer setup +20.6 ps and hold +9.7 ps at 960 MHz, +16.2 ps and +9.7 ps at 1.0 GHz with 24 threshold swaps (0.08%); capture +32.2 ps and +7.3 ps, and +16.0 ps and +7.3 ps with 4 swaps (0.02%). All four are SIGNOFF PASS.
 
 Open (details in `signoff/pending`, each with its three attempts, and in the run records):
-- the top of r20 at 960 MHz and 1.0 GHz: its closing round was run three times in r20 (the clock step's rule for late branches, `flow/pangolin/close_clock.tcl`), and the sign-off and flat timing of its last round are not in this record; release 1.0's top (r19) is the last signed-off one;
-- flat timing across the levels on r20's second closing round of the top: setup -42.4 ps at SS (scan inputs into an analyzer without its delay buffer), hold -0.4 ps in func and -8.4 ps in shift at SS; the round that followed keeps the partitions' delay buffers;
-- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, the best so far), and over all levels 124.8 ps (r18); aclk's mean before clk's at FF (r18: 24.8 ps against our 20 ps). Sign-off's clock checks pass at every level;
+- the top of r20 does not sign off: sign-off's port register skew finds one register, `u_readout_buffer.failed_q`, 59.6 ps after the mean at SS against 5% of the period (52.1 ps); every other check passes (setup +46.8 ps, hold +0.1 ps at 960 MHz). Its fourth closing round keeps the top's own taps at or before the mean, which cured the stimulus inputs' hold (r20, four rounds in `runs/r20_handoff_readback.rst`). Release 1.0's top (r19) is the last signed-off one;
+- flat timing across the levels on r20: every corner passes in func (setup +20.6 ps, hold +0.1 ps at SS), and shift misses hold by 9.8 ps at SS on the stimulus inputs, because the closing round repairs hold in func alone and the shift mode's reference register lies 9.3 ps earlier. Flat timing of the 1.0 GHz revision was not run in r20;
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, the best so far), and over all levels 120.2 ps (r20); aclk's mean 23.6 ps before clk's at FF against our 20 ps (r20). Sign-off's clock checks pass on both partitions;
 - the mean clock latency at the top, about 650 ps at SS, against the plan's aim of well under 500 ps;
 - the closing rounds route the whole block again once a net changes: the detailed router stopped with DRT-1231 on routing only the changed nets of the capture's round in three attempts (row `close-route`).
 
@@ -29,7 +29,8 @@ Closed:
 - the full-size RTL of all three levels (frozen at commit 963a448), the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, passing at every level and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
 - every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing (r19; the partitions again in r20);
 - the 1.0 GHz ECO at every level, proved equivalent and judged with its own configuration (`signoff/LEVEL_eco.toml`: the same locked limits, a frozen start at the base's final database, a 1.0 ns period);
-- no clock cell without load at any level (r20) and the hand-off read-back with its faulty copies (`make handoff-check-bad`).
+- no clock cell without load at any level (r20: 1,101 clock cells in the analyzer, 1,162 in the capture, 6,322 over the whole block, none without load);
+- the base hand-off of r20 read back from its folder alone (`make handoff-check-base`: layout of all three levels, timing at every corner and mode equal to our flat timing, every model input's hold met with at least 46.3 ps at FF, the 24 chains as listed), and each read-back failing on its own fault (`make handoff-check-bad`). The 1.0 GHz hand-off was not written in r20.
 
 ## Targets and results: base revision, 960 MHz
 
