@@ -27,7 +27,7 @@ Open (details in `signoff/pending`, each with its three attempts, and in the run
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels (frozen at commit 963a448), the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, passing at every level and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
-- every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing (r19; the partitions again in r20);
+- every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing (r19). In r20 the partitions' sign-off runs passed whole again, as did the partitions' utilization and the 1.0 GHz rounds' SLVT share; the floorplan, scan and feed-point checks were not run on r20;
 - the 1.0 GHz ECO at every level, proved equivalent and judged with its own configuration (`signoff/LEVEL_eco.toml`: the same locked limits, a frozen start at the base's final database, a 1.0 ns period);
 - no clock cell without load at any level (r20: 1,101 clock cells in the analyzer, 1,162 in the capture, 6,322 over the whole block, none without load);
 - the base hand-off of r20 read back from its folder alone (`make handoff-check-base`: layout of all three levels, timing at every corner and mode equal to our flat timing, every model input's hold met with at least 46.3 ps at FF, the 24 chains as listed), and each read-back failing on its own fault (`make handoff-check-bad`). The 1.0 GHz hand-off was not written in r20.
