@@ -88,6 +88,33 @@ Clocks
 - The Liberty view gives the block's clock insertion delay, which the chip's tree balances against.
 - In scan shift both clocks run at 5 ns (200 MHz), aligned, from the tester.
 
+Port budgets and their clock reference
+--------------------------------------
+
+Every port budget counts from one clock reference: at each corner, the register nearest the mean clock arrival of the top's own registers (outside the partitions), which is what the top's sign-off measures. The hand-off SDC of each mode and corner names that register as the ``-reference_pin`` of every ``set_input_delay`` and ``set_output_delay``. To the chip, an input must hold its old value until the reference's clock arrival at that corner, and settle its budget's share of the period after it. The figures below are the functional mode's on the base revision of r20 (flat timing of its final netlists and SPEF, midway between early and late arrival, from the ``clk`` and ``aclk`` pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``: mean of the top's 2,827 registers
+     - reference register
+     - ``aclk``: mean of the top's 96 registers
+   * - SS
+     - 649.0 ps
+     - ``u_reg_bridge.middle_capture_rdata_q[1]`` (1.4 ps off)
+     - 643.3 ps
+   * - TT
+     - 499.6 ps
+     - ``capture_data_q[193]`` (0.0 ps off)
+     - 472.7 ps
+   * - FF
+     - 411.3 ps
+     - ``capture_data_q[162]`` (2.8 ps off)
+     - 371.7 ps
+
+In scan shift fewer registers are clocked (2,368 on ``clk``, 13 on ``aclk``), and the shift SDC's reference lies up to 9.3 ps earlier (``clk`` 639.7 ps at SS). The 1.0 GHz revision keeps the base's clock tree, and its figures were not measured in r20. The top of r20 does not sign off (see the README), so these figures describe the database under work, not a release.
+
 Resets
 ------
 
