@@ -159,7 +159,7 @@ The fourth round, judged
    fail port_skew/func/SS/clk: 0.059561 ns (at most 0.052084), u_readout_buffer.failed_q$_SDFFE_PN0P_/CLK at 0.7085, mean 0.649; 1 of 1842 port registers over
    figures: setup_slack_ns=0.046803 hold_slack_ns=5.7e-05 power_mw=162.69 die_area_um2=95848
 
-Every other check passes, slack included (setup +46.8 ps, hold +0.06 ps). The 1.0 GHz round on this base changed nothing (0 nets routed, 0 instances touched) and its sign-off fails on the same register. The fourth round keeps the top's own taps at or before the mean, so the mean fell to 649.0 ps at SS while the late registers stayed. r19's top, whose round carried every branch within half a buffer of the mean, passed this check. The register's own branch was not read in this record.
+Every other check passes, slack included (setup +46.8 ps, hold +0.06 ps). The 1.0 GHz round on this base changed nothing (0 nets routed, 0 instances touched), and ``signoff run signoff/pangolin_eco.toml -j 4 --record`` fails on the same register and passes every other check: ``SIGNOFF FAIL pangolin_eco (not signed off): 29 passed; failed: clocks``, setup +13.0 ps at 1.0 ns, hold +0.06 ps, 166.75 mW, 0% touched. The fourth round keeps the top's own taps at or before the mean, so the mean fell to 649.0 ps at SS while the late registers stayed. r19's top, whose round carried every branch within half a buffer of the mean, passed this check. The register's own branch was not read in this record.
 
 Flat timing on the fourth round (``make flat-timing``), with the reference register of each corner:
 
