@@ -18,6 +18,11 @@ set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup [expr 
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold [expr {8 + $pin_skew}]
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold [expr {8 + $pin_skew}]
 
+# MODE
+# Scan shift: every scan flop takes its scan input (scan_en, held below),
+# every clock gate is open and the reset pins reach the registers directly.
+set_case_analysis 1 [get_ports scan_mode]
+
 # DERATES
 # Every instance at this level has a view per corner, so none takes the 10%
 # derate of a typical-only view. The SRAMs take theirs in the partitions' own
@@ -26,12 +31,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-
-# MODE
-# Scan shift: every scan flop takes its scan input, every clock gate is open
-# and the reset pins reach the registers directly.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk aclk}]
@@ -50,6 +49,14 @@ if {[info commands port_reference] ne ""} {
     set clk_outside [at_mean_arrival clk]
     set aclk_outside [at_mean_arrival aclk]
 }
+
+# SCAN ENABLE
+# The references above are measured before scan_en is held: with the kit's
+# clock gate model a session stops the clock at every gate whose SE is held
+# at 1, and the gated registers dropped out of the mean (2368 of 2827
+# registers in flat timing, 9.3 ps earlier at SS in r20; the hand-off's shift
+# SDC named other registers than its functional one).
+set_case_analysis 1 [get_ports scan_en]
 set budget [expr {0.40 * $shift_period}]
 
 # CORE CLOCK PORTS

@@ -7,8 +7,8 @@
 # every branch whose registers arrive more than 15 ps before the mean of all
 # of them gets BUFx4 delay buffers ahead of its tap, branch buffer or aclk
 # loads, measured on extracted parasitics for the old nets and placement
-# estimates for the new ones. A late branch is left as it is: the mean then
-# rises to meet it.
+# estimates for the new ones. A late branch first gives back delay buffers
+# of the clock step, if it has them (LATE BRANCHES below).
 source flow/common/balance_clock.tcl
 set block [ord::get_db_block]
 
@@ -171,9 +171,63 @@ proc close_delay {name loads measure target} {
   puts [format "close_clock: %s from %.1f to %.1f ps with %d delay buffers, target %.1f ps" $name $start $mean $count $target]
 }
 
+# LATE BRANCHES
+# A branch more than 15 ps after the target gives back the clock step's
+# delay buffers (post_cts.tcl, clk_delay_*) that stand just ahead of it, one
+# at a time while that brings it nearer the target. In r20 the south tap,
+# balanced on placement estimates behind eight of them, was routed 64.5 ps
+# after the target; its registers include the end flop of scan chain 20
+# (u_readout_buffer.failed_q, to scan_out[20]), which the top's sign-off
+# found 59.6 ps after the mean at SS against 52.1 ps of port register skew.
+# Only a buffer whose output net carries nothing but the branch goes.
+proc close_advance {name loads measure target} {
+  set count 0
+  set mean [{*}$measure]
+  set start $mean
+  set step 20.0
+  while {$mean > $target + 15.0 && $mean - $target > $step / 2} {
+    set net [[lindex $loads 0] getNet]
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL" || [llength $loads] != 1} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match clk_delay_* [$inst getName]]} {
+      break
+    }
+    set carried 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr carried
+      }
+    }
+    if {$carried != 1 || [llength [$net getBTerms]]} {
+      break
+    }
+    close_remove [$inst getName]
+    close_update
+    set previous $mean
+    set mean [{*}$measure]
+    set step [expr {max(1.0, $previous - $mean)}]
+    incr count
+  }
+  puts [format "close_clock: %s from %.1f to %.1f ps with %d delay buffers removed, target %.1f ps" \
+    $name $start $mean $count $target]
+}
+
 set branches [close_branches]
 set target [close_target $branches]
 puts [format "close_clock: target %.1f ps at the top's registers" $target]
+foreach branch $branches {
+  lassign $branch name measure count loads
+  close_advance $name $loads $measure $target
+}
+
+# EARLY BRANCHES
+# The target is taken again once the late branches have moved.
+set branches [close_branches]
+set target [close_target $branches]
+puts [format "close_clock: target %.1f ps at the top's registers after the late branches" $target]
 foreach branch $branches {
   lassign $branch name measure count loads
   close_delay $name $loads $measure $target
