@@ -251,6 +251,81 @@ report_slack buffered
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
 report_slack hold
 
+# HOLD AT THE LOADS
+# The resizer puts a hold buffer midway between a path's driver and the
+# driver's next pin, and takes it out again if the driver's slew then rises
+# (RepairHold::repairEndHold). On the top's stimulus inputs, a port into a
+# BUFx2 into a BUFx3 into the register, it gave up on stim_stage1_q[49]
+# 13.5 ps short of the margin at SS (-3.5 ps) with 316 ps of setup slack
+# on the path, and went on trying until its pass limit. An endpoint still
+# under the margin here gets HB4xp67 hold buffers right before its own data
+# pin, one a pass, each kept only while the endpoint's setup slack stays
+# above the setup margin (ECO_HOLD_AT_LOADS).
+proc hold_at_load {name index} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set buffer_name hold_load_$index
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] $buffer_name]
+  lassign [$iterm getAvgXY] - x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${buffer_name}_net]
+  $iterm disconnect
+  $iterm connect $output
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+proc hold_at_load_undo {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+if {[info exists ::env(ECO_HOLD_AT_LOADS)] && $::env(ECO_HOLD_AT_LOADS)} {
+  set index 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend ends [get_full_name [[$path_end path] pin]]
+    }
+    set kept 0
+    foreach name $ends {
+      if {![llength [get_pins -quiet $name]]} {
+        continue
+      }
+      set inst [hold_at_load $name $index]
+      incr index
+      estimate_parasitics -placement
+      read_start_parasitics
+      set setup [get_property [get_pins $name] slack_max]
+      set hold [get_property [get_pins $name] slack_min]
+      if {$setup < $::env(ECO_SETUP_MARGIN)} {
+        hold_at_load_undo $inst
+        puts [format "eco: no hold buffer at %s, setup would fall to %.1f ps" $name $setup]
+      } else {
+        puts [format "eco: hold buffer %s at %s, hold %.1f ps, setup %.1f ps" [$inst getName] $name $hold $setup]
+        incr kept
+      }
+    }
+    estimate_parasitics -placement
+    read_start_parasitics
+    puts "eco: pass $pass of the hold buffers at the loads, [llength $ends] endpoints under the margin, $kept buffers kept"
+    if {!$kept} {
+      break
+    }
+  }
+  report_slack "hold at loads"
+}
+
 # LEGAL PLACEMENT
 # Only new cells and cells whose width changed may move. Every other
 # instance is locked around the placer and given back its own status.

@@ -87,12 +87,23 @@ final: route
 # round starts from the flow's own final files, since the level's final.*
 # are the last round's once a call has finished.
 CLOSE_BUILD = $(BUILD)/close
-# One round at every level. The top ran two until r18, where the second
-# round's clock step delayed channel 1's tap, which clocks the 512 stage-1
-# stimulus flops, by 27 ps: their inputs then missed hold by 18.3 ps in its
-# session, its hold repair left them there, and sign-off found 8 of them at
-# SS (-8.6 ps) and 2 slew pins, while the first round's database signed off.
-CLOSE_ROUNDS ?= 1
+# The top ran two rounds until r18, where the second round's clock step
+# delayed channel 1's tap, which clocks the 512 stage-1 stimulus flops, by
+# 27 ps: their inputs then missed hold by 18.3 ps in its session, its hold
+# repair left them there, and sign-off found 8 of them at SS (-8.6 ps) and 2
+# slew pins, while the first round's database signed off. So the clock step
+# runs in the first round alone (CLOSE_CLOCK_ROUND). The top's second round
+# is there for its port budgets: they count from the register nearest the
+# mean clock arrival, which a session chooses once, as it reads the
+# constraints, so the first round repairs against the register nearest the
+# mean before its own clock step. In r21's first trial that register
+# (u_reg_bridge.middle_capture_rdata_q[1]) ended 3.3 ps later than the one
+# sign-off then took (capture_data_q[318]), and the stimulus inputs that the
+# round had left at -4.5 ps missed hold by 17.3 ps in flat timing at SS. The
+# second round reads the constraints on the rebalanced tree and repairs
+# against the register that sign-off takes. The capture keeps one round.
+CLOSE_ROUNDS ?= $(if $(filter pangolin,$(LEVEL)),2,1)
+CLOSE_CLOCK_ROUND = 1
 # The rounds repair hold in the functional mode alone, 10 ps past zero. At
 # 20 ps the top's round reached its buffer limit (1196 hold buffers, 5% of
 # its instances) and stopped (RSZ-0060, r20).
@@ -113,9 +124,14 @@ CLOSE_STAMP = cat $(RESULTS)/6_final.odb $(ROOT)/eco/eco.tcl $(CLOSE_CLOCK_TCL) 
   $(CLOSE_VIEWS) | sha1sum | cut -c1-40
 # Hold buffers on paths that miss setup are taken out first where their
 # endpoint's hold slack allows, each counted at 60 ps (eco/eco.tcl).
+# At the top, endpoints that the resizer's hold repair leaves under the
+# margin get hold buffers right before their data pins (ECO_HOLD_AT_LOADS,
+# eco/eco.tcl). The capture's round, which signs off without them, keeps its
+# r20 settings.
+CLOSE_HOLD_AT_LOADS ?= $(if $(filter pangolin,$(LEVEL)),1,0)
 CLOSE_SETTINGS = ECO_PERIOD= ECO_FULL_ROUTE=1 ECO_REPAIR_DESIGN=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
-  ECO_BUFFER_PERCENT=$(CLOSE_BUFFER_PERCENT) ECO_CLOCK_TCL=$(CLOSE_CLOCK_TCL) \
-  ECO_UNBUFFER_HOLD=1 ECO_HOLD_BUFFER_DELAY=60 ECO_EXTRA_SDC=$(CLOSE_SDC)
+  ECO_BUFFER_PERCENT=$(CLOSE_BUFFER_PERCENT) CLOSE_CLOCK_TCL=$(CLOSE_CLOCK_TCL) \
+  ECO_UNBUFFER_HOLD=1 ECO_HOLD_BUFFER_DELAY=60 ECO_EXTRA_SDC=$(CLOSE_SDC) ECO_HOLD_AT_LOADS=$(CLOSE_HOLD_AT_LOADS)
 
 close: final
 	stamp="$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS)"; \
@@ -127,8 +143,9 @@ close: final
 	  for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
 	    work=$(CLOSE_BUILD)/round_$$round; results=$$work/results/asap7/$(LEVEL)/base; \
 	    mkdir -p $$work && cp $(ROOT)/eco/eco.tcl $$work/eco.tcl && \
+	    clock_tcl=$$([ $$round = $(CLOSE_CLOCK_ROUND) ] && echo $(CLOSE_CLOCK_TCL)); \
 	    $(ORFS_CLOSE) WORK_HOME=$$work run RUN_SCRIPT=$$work/eco.tcl RUN_LOG_NAME_STEM=close $(CLOSE_SETTINGS) \
-	      ECO_START_ODB=$$odb ECO_START_SPEF=$$spef ECO_SDC=flow/$(LEVEL)/flow.sdc && \
+	      ECO_CLOCK_TCL=$$clock_tcl ECO_START_ODB=$$odb ECO_START_SPEF=$$spef ECO_SDC=flow/$(LEVEL)/flow.sdc && \
 	    test -f $$results/5_route.odb && test -f $$results/5_route.sdc && \
 	    $(ORFS_CLOSE) WORK_HOME=$$work do-finish && \
 	    $(ORFS_CLOSE) WORK_HOME=$$work do-gds || exit 1; \
@@ -177,6 +194,14 @@ TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(subst PLACEHOLDER,SL,$$(TC_NLDM_LIB_FILE
 
 views: view-slow view-typical view-fast
 
+# The models take setup at VIEW_MAX_SLEW at their data pins and hold at
+# VIEW_MIN_SLEW, and each data pin carries VIEW_MAX_SLEW as its limit
+# (flow/pangolin/views.tcl). 60 ps is a little under the median slew at which
+# r20's top drove its partitions' pins at SS (70 ps); the sharpest was 13.5
+# ps.
+VIEW_MAX_SLEW ?= 60
+VIEW_MIN_SLEW ?= 10
+
 # A view replaces the level's only where its content changed, since the top's
 # flow runs again from synthesis on any newer view (a second make signoff
 # would otherwise rebuild the top).
@@ -185,6 +210,7 @@ view-slow view-typical view-fast: view-%:
 	rm -rf $(VIEWS)_$* && mkdir -p $(VIEWS) $(VIEWS)_$*
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/pangolin/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* TYPICAL_LIB_FILES='$(TYPICAL_LIBS)' VIEWS=$(VIEWS)_$* \
+	  VIEW_MAX_SLEW=$(VIEW_MAX_SLEW) VIEW_MIN_SLEW=$(VIEW_MIN_SLEW) \
 	  ODB=$(BUILD)/$(VIEW_STAGE).odb STAGE_SDC=$(BUILD)/$(VIEW_STAGE).sdc STAGE_SPEF=$(BUILD)/$(VIEW_STAGE).spef \
 	  TREE=$(if $(filter floorplan placed,$(VIEW_STAGE)),0,1)
 	for file in $(VIEWS)_$*/*; do \
