@@ -91,7 +91,7 @@ A second review of the plan found four more cases. Each is closed by a rule that
 Hand-off review
 ---------------
 
-Reading release 1.0 as the chip team that receives it found four more faults. Each is closed by the flow or the hand-off and covered by a check in ``make signoff``.
+Reading release 1.0 as the chip team that receives it found four more faults (H1 to H4), and running flat timing on r20 found two more in the same hand-off (H5, H6). Each is closed by the flow or the hand-off and covered by a check in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,13 @@ Reading release 1.0 as the chip team that receives it found four more faults. Ea
      - Nothing read the hand-off folders. Their SDC counted every port budget from the ideal clock edge, 145 to 250 ps ahead of the registers' clock, because the constraints were read without the tree flag, and the top's typical model was written on the partitions' slow models.
      - The SDC is written with the tree flag, one file per mode and corner, and the top's typical model on the partitions' typical ones. Each folder is read back from itself alone.
      - ``make handoff-check-base``, ``make handoff-check-eco`` and ``make handoff-check-bad`` (r20)
+   * - H5
+     - high
+     - The partitions' models were written behind the constraints' ``BUFx2`` driving cell alone, so each setup and hold value is a scalar taken at one sharp input slew, and the models set no slew limit at their pins. The top drove its partitions' data pins at up to 608 ps at SS (median 70 ps, r20), and flat timing of r21's first trial found ``scan_in[8]`` into analyzer 2's first chain flop 23.0 ps short at SS (a hold buffer behind the pin took 255 ps at 104 ps of input slew) where the top's own session passed the path.
+     - Every model is written with 60 ps of transition on its data inputs for late paths and 10 ps for early ones, and each data pin carries ``max_transition : 60``, which the top's repair and sign-off then keep; the chip gets the same limit at the block's pins.
+     - The top's sign-off slew check at the partitions' pins, ``make flat-timing`` and ``make flat-timing-eco`` (r21)
+   * - H6
+     - medium
+     - The shift constraints measured the port reference with ``scan_en`` already held at 1, which with the kit's clock gate model stops the clock at every gate: the gated registers left the mean (2,368 of 2,827 at the top), and flat timing and the hand-off's shift SDC counted the budgets from a register 9.3 ps earlier at SS than the functional one (r20, shift hold -9.8 ps on the stimulus inputs).
+     - Each level's shift constraints measure the reference before they hold ``scan_en``, so both modes name the same register.
+     - ``make flat-timing`` in shift (the reference line of each log) and the hand-off's shift SDC (r21)

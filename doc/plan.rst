@@ -530,11 +530,11 @@ The top's port budgets come from the requirements. They are stated at 1.0 GHz an
      - 520.8 ps
      - 520.8 ps
 
-Minimum input and output delays are 0, so the outside gives no hold credit. Drivers are ``BUFx2_ASAP7_75t_R`` on data and ``BUFx4_ASAP7_75t_R`` on clocks, with a load of 10 fF. The longest inside path at a pin is the capture's copy of converter 0 (about 205 ps), well inside 625 ps.
+Minimum input and output delays are 0, so the outside gives no hold credit. Drivers are ``BUFx2_ASAP7_75t_R`` on data and ``BUFx4_ASAP7_75t_R`` on clocks, with a load of 10 fF. Every level's timing model takes setup at 60 ps of input slew and hold at 10 ps, and each of its data pins carries a 60 ps slew limit, which the level above must keep (r21; the models' values are scalars, and a model taken at one sharp slew gave a capture scan pin, driven at 86 to 116 ps, 58.7 ps more setup slack than flat timing in r20's 1.0 GHz revision). The longest inside path at a pin is the capture's copy of converter 0 (about 205 ps), well inside 625 ps.
 
 Every budget counts from one clock reference for the whole block: at each corner, the register nearest the mean clock arrival of the top's own registers, those outside the partitions. The top's sign-off measures that mean, since it sees the partitions as macros. The hand-off SDC of each mode and corner names the register, and flat timing asks for the same one (``port_reference`` in ``flow/checks/load.tcl``). The mean over every level's registers, which flat timing took until r19, lay 12.3 ps earlier at FF, and the same west inputs then failed hold flat and passed it in sign-off. The reference's latency at each corner is given in the integration notes.
 
-An input that arrives with a minimum delay of 0 from the reference meets hold at a register clocked d later only if its path inside is longer than d plus the register's hold time and the 8 ps uncertainty. So the top keeps its port registers' branches at or before the mean: the closing round's clock step takes out a delay buffer that would carry a branch more than 5 ps past the mean, and the round repairs hold 10 ps past zero at every corner. The top's sign-off hold WNS at each corner is the margin that it keeps. Such a path gets no clock reconvergence credit, and none is due: the outside register that launches the data hangs on the chip's tree, not on the block's trunk, so the derates on both latencies stay.
+An input that arrives with a minimum delay of 0 from the reference meets hold at a register clocked d later only if its path inside is longer than d plus the register's hold time and the 8 ps uncertainty. So the top keeps its port registers' branches near the mean: the closing round's clock step takes out a delay buffer that would carry a tap more than 5 ps past the mean, gives back the clock step's own delay buffers ahead of a branch more than 15 ps after it (the south tap of r20, 64.5 ps late, carried the end flop of chain 20 past sign-off's port skew limit), and the round repairs hold 10 ps past zero at every corner. The reference register is chosen once, when a session reads its constraints, so the top runs two closing rounds: the first moves the clock branches, the second reads the constraints on the moved tree and repairs hold against the register that sign-off then takes (r21: against the first round's stale register, the stimulus inputs missed hold by 17.3 ps at SS). An endpoint that the resizer's hold repair leaves under the margin gets a hold buffer right before its data pin. The top's sign-off hold WNS at each corner is the margin that it keeps. Such a path gets no clock reconvergence credit, and none is due: the outside register that launches the data hangs on the chip's tree, not on the block's trunk, so the derates on both latencies stay.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -468,6 +468,17 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      -
      -
      -
+   * - r21
+     - ba41db8
+     - pangolin, flat
+     - flat timing across the levels after the top's second closing round, models over a slew range
+     - -5.3
+     - -5.3
+     - func +6.9, shift +6.9 (+14.3 at SS)
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
@@ -497,3 +508,4 @@ Records
 - r18_top_on_closed_capture.rst: the capture's 1.0 GHz round, and the top on r17's closed capture with repeaters on its scan links.
 - r19_release.rst: the top's 1.0 GHz round, the hand-off of both revisions, and make signoff from a clean checkout with every sign-off run a release run.
 - r20_handoff_readback.rst: the clock prune, ECO rounds that keep their wires and the attempts to route only the changed nets of a closing round, one port budget reference, the hand-off read back, the partitions rebuilt and three closing rounds of the top.
+- r21_slew_range_models.rst: the late south tap brought back, the shift reference, models over a slew range, the top's second closing round and hold buffers at the loads, and the models' missing derates.

@@ -4,37 +4,42 @@ Pangolin-TSP is a sample trigger and spectral pre-processor for four converters 
 
 Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GHz revision**, made from the signed-off base databases by a timing ECO (sizing, threshold swaps and buffering only; `eco/`).
 
-![The top from its GDS (r20), each partition drawn with its own layout: cells grey, M5 red, M6 and M7 hatched, SRAMs and partitions framed](runs/img/pangolin_final.png)
+![The top from its GDS (r21), each partition drawn with its own layout: cells grey, M5 red, M6 and M7 hatched, SRAMs and partitions framed](runs/img/pangolin_final.png)
 
 ## Status
 
-**Release 1.0** (commit 78cb467, r19) stays the release: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout signed off both revisions at every level. This checkout holds the work toward **release 1.1**, whose release run from a clean checkout has not been made yet. What changed from 1.0, and why (r20, `runs/r20_handoff_readback.rst`; review rows H1 to H4 in `doc/design_review.rst`):
-- one clock reference for the block's port budgets: at each corner the register nearest the mean clock arrival of the top's own registers, which the top's sign-off measures. The hand-off SDC comes per mode and corner and names it, and flat timing asks for the same register instead of the mean over every level's registers (12 ps earlier at FF in r19, where the same west inputs failed hold flat and passed it in sign-off). Flat timing now judges setup and hold at every corner and also runs on the 1.0 GHz revision;
+**Release 1.0** (commit 78cb467, r19) stays the release: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout signed off both revisions at every level. This checkout holds the work toward **release 1.1**, whose release run from a clean checkout has not been made: one was started on ba41db8 and stopped after 1 h 51 min (both partitions built, the capture in its closing round), since its top would have failed sign-off's record check on a pending row that r21's top no longer needs, and the machine was given to the top's own runs. What changed from 1.0, and why (r20, `runs/r20_handoff_readback.rst`; r21, `runs/r21_slew_range_models.rst`; review rows H1 to H6 in `doc/design_review.rst`):
+- one clock reference for the block's port budgets: at each corner the register nearest the mean clock arrival of the top's own registers, which the top's sign-off measures. The hand-off SDC comes per mode and corner and names it, and flat timing asks for the same register instead of the mean over every level's registers (12 ps earlier at FF in r19). Each level's shift constraints measure it before they hold `scan_en` (r20 measured it with every clock gate stopped, 9.3 ps earlier at SS). Flat timing now judges setup and hold at every corner and also runs on the 1.0 GHz revision;
+- every timing model is written with 60 ps of input slew for setup and 10 ps for hold, and each data pin carries a 60 ps slew limit, which the top's repair and sign-off keep (r20's top drove its partitions' pins at up to 608 ps against models taken at one sharp slew);
+- the top's closing round gives back the clock step's delay buffers ahead of a branch more than 15 ps late (the south tap, 64.5 ps late in r20, carried the port register that failed sign-off's skew), the top runs a second closing round that repairs hold against the reference register of the rebalanced tree, and an endpoint that the resizer's hold repair leaves under the margin gets a hold buffer at its own data pin;
 - the ECO rounds keep every signed-off wire whose net kept its pins, so the partitions' 1.0 GHz rounds (all threshold swaps) route nothing and no endpoint outside their edits moves (0.00 ps). The closing rounds still route the whole block once a net changes (open, below);
 - the clock steps remove the buffers that a moved sink leaves without load, and our clock check fails on any clock cell without load at every level;
-- the hand-off is read back from its folder alone: KLayout on each GDS against its LEF, OpenSTA on the netlists, SPEF and SDC against our flat timing, the top's Liberty models' hold arcs against the reference, and the chain list traced again. The first read-back found two faults of 1.0's hand-off: every SDC counted its port budgets from the ideal clock edge (read without the tree flag), and the top's typical model was written on the partitions' slow models. Both are fixed;
-- `make signoff` runs our own checks beside the sign-off runs and the two revisions' top sign-offs side by side, so that the release run fits a working day.
+- the hand-off is read back from its folder alone: KLayout on each GDS against its LEF, OpenSTA on the netlists, SPEF and SDC against our flat timing, the top's Liberty models' hold arcs against the reference, and the chain list traced again. The first read-back found two faults of 1.0's hand-off (SDC budgets from the ideal clock edge, the top's typical model written on the partitions' slow models); both are fixed;
+- `make signoff` runs our own checks beside the sign-off runs and the two revisions' top sign-offs side by side.
 
-Measured on r20's partitions: analyzer setup +20.6 ps and hold +9.7 ps at 960 MHz, +16.2 ps and +9.7 ps at 1.0 GHz with 24 threshold swaps (0.08%); capture +32.2 ps and +7.3 ps, and +16.0 ps and +7.3 ps with 4 swaps (0.02%). All four are SIGNOFF PASS.
+Measured on r20's partitions (unchanged in r21): analyzer setup +20.6 ps and hold +9.7 ps at 960 MHz, +16.2 ps and +9.7 ps at 1.0 GHz with 24 threshold swaps (0.08%); capture +32.2 ps and +7.3 ps, and +16.0 ps and +7.3 ps with 4 swaps (0.02%). All four are SIGNOFF PASS.
 
-Open (details in `signoff/pending`, each with its three attempts, and in the run records):
-- the top of r20 does not sign off: sign-off's port register skew finds one register, `u_readout_buffer.failed_q`, 59.6 ps after the mean at SS against 5% of the period (52.1 ps); every other check passes (setup +46.8 ps, hold +0.1 ps at 960 MHz). Its fourth closing round keeps the top's own taps at or before the mean, which cured the stimulus inputs' hold (r20, four rounds in `runs/r20_handoff_readback.rst`). Release 1.0's top (r19) is the last signed-off one;
-- flat timing across the levels on r20: every corner passes in func (setup +20.6 ps, hold +0.1 ps at SS), and shift misses hold by 9.8 ps at SS on the stimulus inputs, because the closing round repairs hold in func alone and the shift mode's reference register lies 9.3 ps earlier. Flat timing of the 1.0 GHz revision was not run in r20;
-- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, the best so far), and over all levels 120.2 ps (r20); aclk's mean 23.6 ps before clk's at FF against our 20 ps (r20). Sign-off's clock checks pass on both partitions;
+Measured on r21's top (ba41db8, the partitions of r20 with their new models): SIGNOFF_TOP_LINE Flat timing across the levels: hold passes at every corner in both modes (+14.3 ps at SS, +11.5 ps at TT, +6.9 ps at FF); setup misses by 5.3 ps at SS on one path, `scan_in[18]` into the capture's first chain-2 flop. Our clock check: no clock cell without load (6,288 clock cells), register skew over all levels 85.0 ps at SS (r20: 120.2 ps), aclk's mean 26.5 ps before clk's at FF.
+
+Open (details in `signoff/pending`, and in the run records):
+- the top of r21 does not sign off: 3 partition pins over the models' new 60 ps slew limit at SS (worst 65.1 ps), and 15 clock pins over 60 ps at TT on one long north leaf (124.1 ps); every other check that has reported passes, the port register skew among them. Release 1.0's top (r19) is the last signed-off one;
+- the partitions' timing models carry no OCV derate: `write_timing_model` leaves `set_timing_derate` out, so at a partition pin a model's setup and hold values lack about 5% of the partition's internal paths. This is the cause of the one flat setup miss above (the model allows 13.7 ps more than flat timing at that pin). Found in r21, not yet attempted (row `views-derate`);
+- the 1.0 GHz revision of r21's top was not signed off in this work: its round (all 7 changed nets routed by the stepped passes) was still routing when the work stopped, so its sign-off and flat timing were not run;
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20), and over all levels 85.0 ps (r21); aclk's mean 26.5 ps before clk's at FF against our 20 ps (r21). Sign-off's clock checks pass on both partitions;
 - the mean clock latency at the top, about 650 ps at SS, against the plan's aim of well under 500 ps;
 - the closing rounds route the whole block again once a net changes: the detailed router stopped with DRT-1231 on routing only the changed nets of the capture's round in three attempts (row `close-route`).
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels (frozen at commit 963a448), the testbench's eleven runs, coverage (100% of lines and 99% of branches at every level) and the mutation check, passing at every level and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
-- every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing (r19). In r20 the partitions' sign-off runs passed whole again, as did the partitions' utilization and the 1.0 GHz rounds' SLVT share; the floorplan, scan and feed-point checks were not run on r20;
+- every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing (r19). In r20 the partitions' sign-off runs passed whole again, as did the partitions' utilization and the 1.0 GHz rounds' SLVT share; the floorplan, scan and feed-point checks were not run on r20 or r21;
 - the 1.0 GHz ECO at every level, proved equivalent and judged with its own configuration (`signoff/LEVEL_eco.toml`: the same locked limits, a frozen start at the base's final database, a 1.0 ns period);
-- no clock cell without load at any level (r20: 1,101 clock cells in the analyzer, 1,162 in the capture, 6,322 over the whole block, none without load);
-- the base hand-off of r20 read back from its folder alone (`make handoff-check-base`: layout of all three levels, timing at every corner and mode equal to our flat timing, every model input's hold met with at least 46.3 ps at FF, the 24 chains as listed), and each read-back failing on its own fault (`make handoff-check-bad`). The 1.0 GHz hand-off was not written in r20.
+- no clock cell without load at any level (r20: 1,101 clock cells in the analyzer, 1,162 in the capture; r21's top: 6,288 over the whole block, none without load);
+- the base hand-off of r20 read back from its folder alone (`make handoff-check-base`), and each read-back failing on its own fault (`make handoff-check-bad`). Neither was run on r21, and the 1.0 GHz hand-off has not been written.
 
 ## Targets and results: base revision, 960 MHz
 
-The two tables give release 1.0's figures, each with its run. r20's partition figures are listed under Status.
+The two tables give release 1.0's figures, each with its run. r20's partition figures and r21's top figures are listed under Status.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -95,6 +100,6 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, passed again on commit 8038bb8, passed in about 21 minutes on commit 3256e3d (the wider partition straps), in 22 minutes on commit 4ad2ddd (the top signed off), and in 21 minutes on commit 63875ce (release 1.0), each from a clean clone with an empty HOME.
 
-`make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and corner and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and, on the ECO revision, its change count, SLVT share and flat timing, reads both hand-off folders back (`make handoff-check-base`, `handoff-check-eco`, `handoff-check-bad`), and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. Each of our checks starts as soon as the layout that it reads is built and runs beside the sign-off runs, and the two revisions' top sign-offs run side by side, so the release is run as `make -j4 signoff SIGNOFF_FLAGS=--release`. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round at each level that has one: the capture and the top). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, `make eco-endpoints-LEVEL` and `close-endpoints-LEVEL` compare the slack of every endpoint outside a round's edits before and after it, and `make gds-image-LEVEL` draws a level's picture from its GDS.
+`make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and corner and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and, on the ECO revision, its change count, SLVT share and flat timing, reads both hand-off folders back (`make handoff-check-base`, `handoff-check-eco`, `handoff-check-bad`), and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. Each of our checks starts as soon as the layout that it reads is built and runs beside the sign-off runs, and the two revisions' top sign-offs run side by side, so the release is run as `make -j4 signoff SIGNOFF_FLAGS=--release`. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round in the capture, two at the top: the first moves the clock branches, the second repairs against the moved tree). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, `make eco-endpoints-LEVEL` and `close-endpoints-LEVEL` compare the slack of every endpoint outside a round's edits before and after it, and `make gds-image-LEVEL` draws a level's picture from its GDS.
 
 Our own checks stand where `signoff` measures nothing: `make scan` (shift through every chain of every level on the final netlists, Icarus with cell models generated from the kit's Liberty), `make xcheck` (four-state reset simulation of the RTL top in Icarus), `make formal` (equivalence proofs of the surviving mutants with sby), `make flat-timing` and `make flat-timing-eco` (OpenSTA on all three final netlists of a revision with each level's SPEF, both modes, setup and hold at three corners, the port budgets counted from the top's reference register), `make utilization-LEVEL`, `make vt-LEVEL`, `make clocks-LEVEL` (also failing on any clock cell without load, `make clocks-bad`), `make check-LEVEL`, `make power-sources` and the hand-off read-backs (`flow/handoff/`). Each was seen to fail once on a bad input.
