@@ -94,6 +94,22 @@ The one miss is ``scan_in[18]`` into the capture's ``u_sequencer.holdoff_count[9
 
 Our clock check (``make clocks-pangolin``): 6,288 clock cells, none without load; register skew over all levels 85.0 ps at SS (604.5 to 689.5 ps; r20 120.2 ps), the top's own 46.5 ps; aclk's mean 2.9 ps before clk's at SS, 16.9 ps at TT and 26.5 ps at FF (over our 20 ps).
 
+The base hand-off of r21 read back from its folder alone (``make views-pangolin VIEW_STAGE=final``, ``make -o layout handoff-base``, ``make handoff-check-base``): the layout of all three levels, the 24 chains (21,788 scan flops, every entry as listed), the timing of every mode and corner equal to flat timing (0.0 ps apart, the one setup miss included), and every input of the top's models meeting its hold arc against the reference (worst margins +25.8 ps at SS, +31.0 ps at TT and +27.2 ps at FF, all on ``stim_in[246]``). The models' hold values carry no derate either (row ``views-derate``), so these margins are the models' and not yet the block's. The shift SDC now names the same reference register as the functional one at each corner (``stim_out[395]`` at SS, ``u_readout_buffer.g_slice[3].slice_q[51]`` at FF).
+
+::
+
+   PASS handoff layout analyzer
+   PASS handoff layout capture
+   PASS handoff layout pangolin
+   PASS handoff chains: 24 chains, 21788 scan flops, every entry as listed
+   PASS handoff liberty hold pangolin_slow (build/rb_check/base/liberty_slow.rpt)
+   PASS handoff liberty hold pangolin_typical (build/rb_check/base/liberty_typical.rpt)
+   PASS handoff liberty hold pangolin_fast (build/rb_check/base/liberty_fast.rpt)
+   PASS handoff timing against the flat check (build/checks/flat)
+   PASS handoff read-back base
+
+``make handoff-check-bad`` on r21's folder: each of the five faulty copies failed on its own fault (a LEF pin moved, a SPEF left out, two chain entries swapped, a hold arc raised, an unknown SDC line).
+
 Sign-off of the base top (``signoff run signoff/pangolin.toml``):
 
 ::

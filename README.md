@@ -35,7 +35,7 @@ Closed:
 - every level at its outline goal, its grid within its IR share, DRC, LVS, equivalence, gate-level and levels checks passing, and our utilization, SLVT, floorplan, scan and feed-point checks passing (r19). In r20 the partitions' sign-off runs passed whole again, as did the partitions' utilization and the 1.0 GHz rounds' SLVT share; the floorplan, scan and feed-point checks were not run on r20 or r21;
 - the 1.0 GHz ECO at every level, proved equivalent and judged with its own configuration (`signoff/LEVEL_eco.toml`: the same locked limits, a frozen start at the base's final database, a 1.0 ns period);
 - no clock cell without load at any level (r20: 1,101 clock cells in the analyzer, 1,162 in the capture; r21's top: 6,288 over the whole block, none without load);
-- the base hand-off of r20 read back from its folder alone (`make handoff-check-base`), and each read-back failing on its own fault (`make handoff-check-bad`). Neither was run on r21, and the 1.0 GHz hand-off has not been written.
+- the base hand-off read back from its folder alone (`make handoff-check-base`, r20 and again on r21: layout of all three levels, timing at every corner and mode equal to our flat timing, every model input's hold met with at least 25.8 ps, the 24 chains as listed), and each read-back failing on its own fault (`make handoff-check-bad`, r20 and r21). The 1.0 GHz hand-off has not been written.
 
 ## Targets and results: base revision, 960 MHz
 
