@@ -470,6 +470,17 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      -
    * - r21
      - ba41db8
+     - pangolin
+     - sign-off after two closing rounds (fails: 3 partition pins over 60 ps, 15 clock pins at TT, record)
+     - +8.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 95,848 (2,358 own cells)
+     -
+   * - r21
+     - ba41db8
      - pangolin, flat
      - flat timing across the levels after the top's second closing round, models over a slew range
      - -5.3

@@ -114,11 +114,28 @@ Sign-off of the base top (``signoff run signoff/pangolin.toml``):
 
 ::
 
-SIGNOFF_EXCERPT
+   PASS  placement, size, structure, equiv, design, crossings, grid, routing, rtl, macros, bench,
+         parasitics, corners, power, coverage, constrained, exceptions, sdc, ir, lvs, gatesim,
+         mutants, drc, levels, goals
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst u_analyzer_2/reg_wdata[23] 0.06511 ns (at most 0.06), u_capture/smp_data[255] 0.06426 ns (at most 0.06)
+   FAIL  clocks       14 of 17 items passed
+         fail slew/func/TT: 124.14 ps (at most 60), u_reg_bridge.edge_analyzer_rdata_q[4]$_DFF_P_/CLK; 15 of 2923 pins over
+         fail pending/port_skew/func/*/clk: nothing fails under the pending row pangolin:clocks:port_skew/func/*/clk: remove the row
+   FAIL  record       19 of 22 items passed
+         fail cell_area_um2: 2357.8, recorded as 2230.4 (within 44.6)
+         fail setup_slack_ns: 0.008402, recorded as 0.046803 (within 0.0208)
+         fail wire_length_um: 5.6481e+05, recorded as 5.3577e+05 (within 1.07e+04)
+   figures: ... cell_area_um2=2357.8 wire_length_um=5.6481e+05 power_mw=162.85 period_ns=1.0417
+            setup_slack_ns=0.008402 hold_slack_ns=0.010289 timed_endpoints=15440
+   SIGNOFF FAIL pangolin (not signed off): 27 passed; failed: clocks, electrical, record
+
+Setup +8.4 ps and hold +10.3 ps over every corner and mode, port register skew passing at every corner (its pending row was then removed), DRC, LVS and IR passing. The three failures: the models' new slew limit at 3 partition pins (the round's electrical repair works to the limit less its margin on estimated parasitics, and the whole reroute after it moves each net), 15 clock pins at TT on a north leaf that spans 85.5 um behind one BUFx8 (r20's tree passed at 50.0 ps; the models' slew limit made the top's repair add about 5,400 buffers before the tree, and the north tap's registers were placed farther apart), and the record check, which compares the new top's figures with r20's recorded run (r21 was not recorded). Each has a row in ``signoff/pending``. The top's cell area grew by 5.7% (2,230 to 2,358 um2) and its wire by 5.4%, mostly the buffers that keep the partition pins within 60 ps.
 
 The 1.0 GHz round on r21's base started at 02:42: the round saw hold -20.7 ps on one endpoint after its swaps and repaired it to +10.3 ps, leaving 7 nets to route, which the stepped passes were still routing when this work stopped. Its sign-off and flat timing were not run.
 
-A release run from a clean checkout of ba41db8 (``make -j4 signoff SIGNOFF_FLAGS=--release``) started at 23:45 and was stopped at 01:36, with the analyzer built to its 1.0 GHz views and the capture in its closing round, so that the machine could serve the top's own runs; its top would in any case have failed sign-off's record check on the port skew rows of ``signoff/pending``, which the fixed top no longer needs.
+A release run from a clean checkout of ba41db8 (``make -j4 signoff SIGNOFF_FLAGS=--release``) started at 23:45 and was stopped at 01:36, with the analyzer built to its 1.0 GHz views and the capture in its closing round, so that the machine could serve the top's own runs; its top would in any case have failed sign-off on the port skew rows of ``signoff/pending``, which the fixed top no longer needs (a row under which nothing fails is itself a failure).
 
 .. image:: img/pangolin_final.png
    :width: 40%
