@@ -131,7 +131,7 @@ Sign-off of the base top (``signoff run signoff/pangolin.toml``):
             setup_slack_ns=0.008402 hold_slack_ns=0.010289 timed_endpoints=15440
    SIGNOFF FAIL pangolin (not signed off): 27 passed; failed: clocks, electrical, record
 
-Setup +8.4 ps and hold +10.3 ps over every corner and mode, port register skew passing at every corner (its pending row was then removed), DRC, LVS and IR passing. The three failures: the models' new slew limit at 3 partition pins (the round's electrical repair works to the limit less its margin on estimated parasitics, and the whole reroute after it moves each net), 15 clock pins at TT on a north leaf that spans 85.5 um behind one BUFx8 (r20's tree passed at 50.0 ps; the models' slew limit made the top's repair add about 5,400 buffers before the tree, and the north tap's registers were placed farther apart), and the record check, which compares the new top's figures with r20's recorded run (r21 was not recorded). Each has a row in ``signoff/pending``. The top's cell area grew by 5.7% (2,230 to 2,358 um2) and its wire by 5.4%, mostly the buffers that keep the partition pins within 60 ps.
+Setup +8.4 ps and hold +10.3 ps over every corner and mode, port register skew passing at every corner (its pending row was then removed), DRC, LVS and IR passing. The three failures: the models' new slew limit at 3 partition pins (the round's electrical repair works to the limit less its margin on estimated parasitics, and the whole reroute after it moves each net), 15 clock pins at TT on a north leaf that spans 85.5 um behind one BUFx8 (r20's tree passed at 50.0 ps; with the models' slew limit the top's repairs before the tree inserted 5,448 buffers, and the north tap's registers were placed farther apart), and the record check, which compares the new top's figures with r20's recorded run (r21 was not recorded). Each has a row in ``signoff/pending``. The top's cell area grew by 5.7% (2,230 to 2,358 um2) and its wire by 5.4%; how much of that is the buffers that keep the partition pins within 60 ps was not measured.
 
 The 1.0 GHz round on r21's base started at 02:42: the round saw hold -20.7 ps on one endpoint after its swaps and repaired it to +10.3 ps, leaving 7 nets to route, which the stepped passes were still routing when this work stopped. Its sign-off and flat timing were not run.
 
