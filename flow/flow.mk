@@ -129,26 +129,44 @@ CLOSE_STAMP = cat $(RESULTS)/6_final.odb $(ROOT)/eco/eco.tcl $(CLOSE_CLOCK_TCL) 
 # eco/eco.tcl). The capture's round, which signs off without them, keeps its
 # r20 settings.
 CLOSE_HOLD_AT_LOADS ?= $(if $(filter pangolin,$(LEVEL)),1,0)
+# The top's rounds read copies of the partitions' models whose data pins
+# carry CLOSE_PIN_SLEW in place of the models' VIEW_MAX_SLEW, so that their
+# electrical repair, with the flow's 20% margin, takes each partition pin to
+# 38 ps or under on the start's parasitics. In r21 the rounds repaired to 48
+# ps (the models' 60 ps less the margin), and the full reroute after them
+# left three partition pins at 64 to 65 ps at SS. Sign-off and every other
+# step read the models themselves.
+CLOSE_PIN_SLEW ?= 48
+CLOSE_VIEW_COPIES = $(if $(filter pangolin,$(LEVEL)),$(CLOSE_BUILD)/views)
+CLOSE_VIEW_SETTINGS = $(if $(CLOSE_VIEW_COPIES),ANALYZER_VIEWS=$(CLOSE_VIEW_COPIES)/analyzer CAPTURE_VIEWS=$(CLOSE_VIEW_COPIES)/capture)
 CLOSE_SETTINGS = ECO_PERIOD= ECO_FULL_ROUTE=1 ECO_REPAIR_DESIGN=1 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) \
   ECO_BUFFER_PERCENT=$(CLOSE_BUFFER_PERCENT) CLOSE_CLOCK_TCL=$(CLOSE_CLOCK_TCL) \
   ECO_UNBUFFER_HOLD=1 ECO_HOLD_BUFFER_DELAY=60 ECO_EXTRA_SDC=$(CLOSE_SDC) ECO_HOLD_AT_LOADS=$(CLOSE_HOLD_AT_LOADS)
 
 close: final
-	stamp="$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS)"; \
+	stamp="$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS) $(CLOSE_VIEW_SETTINGS) $(CLOSE_PIN_SLEW)"; \
 	if [ -f $(CLOSE_BUILD)/stamp ] && [ "$$(cat $(CLOSE_BUILD)/stamp)" = "$$stamp" ] && [ -f $(CLOSE_LAST)/6_final.gds ]; then \
 	  echo "close: the rounds' results are up to date"; \
 	else \
 	  rm -rf $(CLOSE_BUILD) && mkdir -p $(CLOSE_BUILD) || exit 1; \
+	  for level in $(if $(CLOSE_VIEW_COPIES),analyzer capture); do \
+	    mkdir -p $(CLOSE_VIEW_COPIES)/$$level && cp -p $(ROOT)/build/$$level/views/$$level.lef $(CLOSE_VIEW_COPIES)/$$level/ || exit 1; \
+	    for lib in $(ROOT)/build/$$level/views/*.lib; do \
+	      copy=$(CLOSE_VIEW_COPIES)/$$level/$$(basename $$lib); \
+	      sed 's/^\([[:space:]]*max_transition : \)[0-9.]*;/\1$(CLOSE_PIN_SLEW);/' $$lib > $$copy || exit 1; \
+	      test "$$(grep -c 'max_transition : $(CLOSE_PIN_SLEW);' $$copy)" -gt 0 || { echo "close: no data pin limit in $$lib"; exit 1; }; \
+	    done; \
+	  done; \
 	  odb=$(RESULTS)/6_final.odb; spef=$(RESULTS)/6_final.spef; \
 	  for round in $$(seq 1 $(CLOSE_ROUNDS)); do \
 	    work=$(CLOSE_BUILD)/round_$$round; results=$$work/results/asap7/$(LEVEL)/base; \
 	    mkdir -p $$work && cp $(ROOT)/eco/eco.tcl $$work/eco.tcl && \
 	    clock_tcl=$$([ $$round = $(CLOSE_CLOCK_ROUND) ] && echo $(CLOSE_CLOCK_TCL)); \
-	    $(ORFS_CLOSE) WORK_HOME=$$work run RUN_SCRIPT=$$work/eco.tcl RUN_LOG_NAME_STEM=close $(CLOSE_SETTINGS) \
+	    $(ORFS_CLOSE) $(CLOSE_VIEW_SETTINGS) WORK_HOME=$$work run RUN_SCRIPT=$$work/eco.tcl RUN_LOG_NAME_STEM=close $(CLOSE_SETTINGS) \
 	      ECO_CLOCK_TCL=$$clock_tcl ECO_START_ODB=$$odb ECO_START_SPEF=$$spef ECO_SDC=flow/$(LEVEL)/flow.sdc && \
 	    test -f $$results/5_route.odb && test -f $$results/5_route.sdc && \
-	    $(ORFS_CLOSE) WORK_HOME=$$work do-finish && \
-	    $(ORFS_CLOSE) WORK_HOME=$$work do-gds || exit 1; \
+	    $(ORFS_CLOSE) $(CLOSE_VIEW_SETTINGS) WORK_HOME=$$work do-finish && \
+	    $(ORFS_CLOSE) $(CLOSE_VIEW_SETTINGS) WORK_HOME=$$work do-gds || exit 1; \
 	    odb=$$results/6_final.odb; spef=$$results/6_final.spef; \
 	  done; \
 	  echo "$$stamp" > $(CLOSE_BUILD)/stamp; \
@@ -158,7 +176,7 @@ close: final
 	done
 
 close-stamp:
-	@echo "$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS)"
+	@echo "$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS) $(CLOSE_VIEW_SETTINGS) $(CLOSE_PIN_SLEW)"
 
 # CHECKS AND VIEWS
 STAGE ?= placed

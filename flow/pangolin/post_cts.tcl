@@ -30,6 +30,63 @@ foreach master {analyzer capture} {
   puts "post_cts: $master insertion delay [dict get $insertion $master] ps from its view"
 }
 
+# FAR LEAF DRIVERS
+# The tree builder leaves some leaf buffers where its topology put them,
+# away from their registers: in r21 the north tap's leaf for nine of the
+# register bridge's edge registers, 11.4 um across, was driven by a BUFx8
+# 81.6 um away, and its clock pins reached 124.1 ps of transition at TT
+# against the 60 ps limit. A buffer that drives registers alone and stands
+# more than 20 um (x plus y) from their centroid moves onto it; the longer
+# wire is then on its input net, driven by the stronger buffer above it.
+# The moves come before any balancing, which reads the arrivals they change.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [clock_net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![clock_is_register $iterm]} {
+      set registers 0
+      break
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {!$registers || !$sinks} {
+    continue
+  }
+  set box [$buffer getBBox]
+  set x [expr {$sum_x / $sinks - [$box getDX] / 2.0}]
+  set y [expr {$sum_y / $sinks - [$box getDY] / 2.0}]
+  set distance [ord::dbu_to_microns [expr {round(abs($x - [$box xMin]) + abs($y - [$box yMin]))}]]
+  if {$distance <= 20.0} {
+    continue
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "post_cts: %s moved %.1f um onto its %d registers" [$buffer getName] $distance $sinks]
+  incr moved
+}
+puts "post_cts: $moved far leaf drivers moved"
+estimate_parasitics -placement
+
 # CLOCK GATES
 # Each gate is balanced within its own tap's tree, so that it stays beside
 # its registers and never moves onto the spine or a partition branch.
