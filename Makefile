@@ -122,8 +122,18 @@ clean:
 # open item: `make signoff SIGNOFF_FLAGS=--release` is the release.
 SIGNOFF_STATUS := build/signoff_status
 SIGNOFF_FLAGS ?=
+# The invocation's critical path is the capture's flow and closing round, the
+# top's flow and closing rounds, the top's 1.0 GHz round and that revision's
+# top sign-off, each of which waits for the one before. Every other run (the
+# partitions' sign-offs and rounds, the base top's sign-off, our own checks)
+# has slack against it, and in the release run of 78cb467 they shared the
+# cores with it. They run at a lower priority (SIDE_NICE), so that the path
+# takes the cores it needs first; no run does anything else than before.
+SIDE_NICE ?= nice -n 10
+CRITICAL_RUNS := pangolin_eco
 SIGNOFF_RUN = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$(1) && \
-  { signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/$(1); }
+  { $(if $(filter $(CRITICAL_RUNS),$(1)),,$(SIDE_NICE)) signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); \
+    echo $$? > $(SIGNOFF_STATUS)/$(1); }
 
 .PHONY: signoff-analyzer signoff-capture signoff-pangolin
 signoff-analyzer: layout-analyzer
@@ -160,7 +170,7 @@ ECO_CHECKS := $(foreach level,$(LEVELS),eco-count-$(level) eco-vt-$(level)) flat
 HANDOFF_CHECKS := handoff-check-base handoff-check-eco handoff-check-bad
 ALL_CHECKS := $(OWN_CHECKS) $(ECO_CHECKS) $(HANDOFF_CHECKS)
 OWN_RUN = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/own_$(1) && \
-  { $(MAKE) --no-print-directory $(1) STAGE=final > $(SIGNOFF_STATUS)/own_$(1).log 2>&1; \
+  { $(SIDE_NICE) $(MAKE) --no-print-directory $(1) STAGE=final > $(SIGNOFF_STATUS)/own_$(1).log 2>&1; \
     echo $$? > $(SIGNOFF_STATUS)/own_$(1); }
 # $(1) the check, $(2) the revision's layout target.
 OWN_LAYOUT = $(if $(filter %-analyzer,$(1)),$(2)-analyzer,$(if $(filter %-capture,$(1)),$(2)-capture,$(2)-pangolin))

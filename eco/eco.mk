@@ -9,6 +9,18 @@ ECO_PERIOD := 1000
 # A round repeats exactly only at one thread count, so it is pinned: four
 # threads, which leaves room beside a base build of eight or twelve.
 ECO_THREADS ?= 4
+# The top's round routes the whole block again once any net changed, as its
+# closing rounds do, at their twelve threads. In r21 its round changed 7
+# nets (one resized buffer, one hold buffer), and the stepped routes of
+# eco.tcl, which keep every other wire, took 2 h 13 min of CPU (34 minutes
+# at four threads) for their first pass alone, more than a whole route's
+# first pass (1 h 43 min of CPU), and left 210 violations that a second
+# pass of 30 minutes brought to 114; the round was stopped there. The
+# partitions' rounds keep the stepped routes. A round that changes no net
+# routes nothing at either level.
+ECO_TOP_THREADS ?= 12
+ECO_LEVEL_THREADS = $(if $(filter pangolin,$*),$(ECO_TOP_THREADS),$(ECO_THREADS))
+ECO_LEVEL_SETTINGS = $(if $(filter pangolin,$*),ECO_FULL_ROUTE=1)
 
 # Each round starts from the base's final database and SPEF of ECO_BASE, and
 # is counted against the same database.
@@ -33,7 +45,7 @@ ECO_SETTINGS = ECO_PERIOD=$(ECO_PERIOD) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=0 ECO
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_BUILD)/$* \
-  NUM_CORES=$(ECO_THREADS) \
+  NUM_CORES=$(ECO_LEVEL_THREADS) \
   DONT_USE_CELLS='$(ECO_DONT_USE)' \
   $(if $(filter pangolin,$*),$(ECO_TOP_VIEWS))
 ECO_RESULTS = $(ECO_BUILD)/$*/results/asap7/$*/base
@@ -52,7 +64,7 @@ $(ECO_LEVELS:%=eco-%): eco-%:
 	rm -rf $(ECO_BUILD)/$*
 	mkdir -p $(ECO_BUILD)/$*
 	cp eco/eco.tcl $(ECO_BUILD)/$*/eco.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_BUILD)/$*/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_BUILD)/$*/eco.tcl RUN_LOG_NAME_STEM=eco $(ECO_SETTINGS) $(ECO_LEVEL_SETTINGS) \
 	  ECO_START_ODB=$(CURDIR)/$(ECO_BASE)/$*/final.odb ECO_START_SPEF=$(CURDIR)/$(ECO_BASE)/$*/final.spef \
 	  ECO_SDC=flow/$*/flow.sdc
 	test -f $(ECO_RESULTS)/5_route.odb && test -f $(ECO_RESULTS)/5_route.sdc
@@ -64,15 +76,18 @@ $(ECO_LEVELS:%=eco-%): eco-%:
 
 # THE ECO REVISION'S LAYOUT
 # Each level's round starts once its base is built: a partition's round and
-# then its views at the ECO period, and the top's round on those views.
+# then its views at the ECO period, and the top's round on those views. The
+# partitions' rounds end long before the top's base is built, so they run at
+# the lower priority of the runs off the critical path (SIDE_NICE, in the
+# including makefile).
 .PHONY: eco-layout $(ECO_LEVELS:%=eco-layout-%)
 eco-layout-analyzer: layout-analyzer
-	$(MAKE) eco-analyzer
-	$(MAKE) eco-views-analyzer
+	$(SIDE_NICE) $(MAKE) eco-analyzer
+	$(SIDE_NICE) $(MAKE) eco-views-analyzer
 
 eco-layout-capture: layout-capture
-	$(MAKE) eco-capture
-	$(MAKE) eco-views-capture
+	$(SIDE_NICE) $(MAKE) eco-capture
+	$(SIDE_NICE) $(MAKE) eco-views-capture
 
 eco-layout-pangolin: layout-pangolin eco-layout-analyzer eco-layout-capture
 	$(MAKE) eco-pangolin
