@@ -209,6 +209,26 @@ foreach object $clock_tree {
 }
 
 
+# CELLS BARRED FROM REPAIR
+# The top's closing rounds keep the hold buffers (HB*) out of the electrical
+# and setup repairs (ECO_REPAIR_BAR), and give them back for hold repair. In
+# r22 the second round's electrical repair drove analyzer pins
+# (reg_wdata[29] of analyzer 2 among them) with HB1xp67 repeaters
+# (wire18346), whose slow edges left 7 partition pins at 63 to 65 ps at SS
+# after routing, against the models' 60 ps.
+set repair_bar {}
+if {[info exists ::env(ECO_REPAIR_BAR)] && $::env(ECO_REPAIR_BAR) ne ""} {
+  foreach pattern $::env(ECO_REPAIR_BAR) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {![llength $cells]} {
+      error "eco: ECO_REPAIR_BAR pattern $pattern names no cell"
+    }
+    lappend repair_bar {*}$cells
+  }
+  set_dont_use $repair_bar
+  puts "eco: [llength $repair_bar] cells barred from the electrical and setup repairs"
+}
+
 # ELECTRICAL REPAIR
 # The closing round repairs slew and capacitance with the flow's margins
 # first, so that timing repair starts from legal transitions.
@@ -248,6 +268,9 @@ repair_timing {*}$repair_options -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
 report_slack buffered
 
 # HOLD
+if {[llength $repair_bar]} {
+  unset_dont_use $repair_bar
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -verbose
 report_slack hold
 

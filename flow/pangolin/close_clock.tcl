@@ -171,6 +171,104 @@ proc close_delay {name loads measure target} {
   puts [format "close_clock: %s from %.1f to %.1f ps with %d delay buffers, target %.1f ps" $name $start $mean $count $target]
 }
 
+# FAR REGISTERS ON A LEAF
+# r22's west strip had a BUFx8 leaf (clkbuf_leaf_6_clk_tap_west_channel_2)
+# with thirteen registers within 4 um of it and three more 25 to 62 um up
+# the strip, whose clock pins sign-off found at up to 71.8 ps of transition
+# at TT against 60 ps; r21 had a leaf buffer 81.6 um from all nine of its
+# registers (124.1 ps). Here a buffer that drives registers, and at most
+# dummy loads besides, gets a copy of itself on the same input net for its
+# registers more than 30 um (x plus y) from it, placed at their centroid;
+# where no register is near, the buffer itself moves onto them. Each register
+# keeps the same number of buffers to the root, and the branches are
+# balanced after this.
+proc close_far_registers {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu 30.0]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set box [$buffer getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near {}
+    set far {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![clock_is_register $iterm]} {
+        # A dummy load: a buffer whose output drives nothing.
+        set output [$inst findITerm Y]
+        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" \
+            && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] <= 1)} {
+          continue
+        }
+        set leaf 0
+        break
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $iterm $x $y]
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {!$leaf || ![llength $far]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $far {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set x [expr {round($sum_x / [llength $far] - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / [llength $far] - [$master getHeight] / 2.0)}]
+    if {![llength $near]} {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "close_clock: %s moved onto its %d registers" [$buffer getName] [llength $far]]
+    } else {
+      set name [$buffer getName]_far
+      set copy [odb::dbInst_create $block $master $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts [format "close_clock: %s drives %d far registers of %s, %d stay" $name [llength $far] [$net getName] [llength $near]]
+    }
+    incr changed
+  }
+  puts "close_clock: $changed leaves with far registers"
+  return $changed
+}
+if {[close_far_registers]} {
+  close_update
+}
+
 # LATE BRANCHES
 # A branch more than 15 ps after the target gives back the clock step's
 # delay buffers (post_cts.tcl, clk_delay_*) that stand just ahead of it, one
