@@ -69,7 +69,10 @@ dict for {name inst} $base_insts {
   set other_master [$other getMaster]
   if {[$master getName] ne [$other_master getName]} {
     lappend resized $name
-    if {[family $master] ne [family $other_master]} {
+    # A buffer may become another buffer (r22's 1.0 GHz round made the
+    # hold cell hold17023, HB4xp67, a BUFx4): the same change as removing
+    # one buffer and adding another, which the rules allow.
+    if {[family $master] ne [family $other_master] && !([is_buffer $master] && [is_buffer $other_master])} {
       lappend failures "logic: $name changed from [$master getName] to [$other_master getName]"
     }
   }
