@@ -365,7 +365,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $start_masters $name]} {
     continue
   }
-  set same [expr {[[$inst getMaster] getWidth] == [[dict get $start_masters $name] getWidth]}]
+  # A cell that a clock step moved (close_clock.tcl) is legalized too:
+  # locked where it was put, it stood off the sites (DPL-0006 on
+  # clkbuf_4_0__f_clk_tap_north_regs in r22's first round).
+  set same [expr {[[$inst getMaster] getWidth] == [[dict get $start_masters $name] getWidth]
+                  && [list {*}[$inst getLocation] [$inst getOrient]] eq [dict get $start_places $name]}]
   if {[$inst getPlacementStatus] eq "FIRM" && !$same} {
     $inst setPlacementStatus PLACED
     lappend firm $inst
