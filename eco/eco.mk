@@ -39,8 +39,12 @@ ECO_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* NAND*xp*_AS
 # Setup is repaired 5 ps past zero, which covers the change from the
 # estimated wires of the new nets to their extraction. Hold is repaired only
 # where it fails, so that the round adds no hold buffers where the base has
-# none.
-ECO_SETTINGS = ECO_PERIOD=$(ECO_PERIOD) ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=0 ECO_BUFFER_PERCENT=1
+# none. The top's round, which routes the whole block again, repairs setup
+# 10 ps past zero: r22's first round ended at +3.8 ps in its session and
+# sign-off found -1.0 ps at SS (smp_data[129] into capture_data_q[129]) on
+# the new routes.
+ECO_SETUP_MARGIN = $(if $(filter pangolin,$*),10,5)
+ECO_SETTINGS = ECO_PERIOD=$(ECO_PERIOD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=0 ECO_BUFFER_PERCENT=1
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
