@@ -520,3 +520,4 @@ Records
 - r19_release.rst: the top's 1.0 GHz round, the hand-off of both revisions, and make signoff from a clean checkout with every sign-off run a release run.
 - r20_handoff_readback.rst: the clock prune, ECO rounds that keep their wires and the attempts to route only the changed nets of a closing round, one port budget reference, the hand-off read back, the partitions rebuilt and three closing rounds of the top.
 - r21_slew_range_models.rst: the late south tap brought back, the shift reference, models over a slew range, the top's second closing round and hold buffers at the loads, and the models' missing derates.
+- r22_derated_models.rst: the models' derates folded into their setup and hold values, the top rebuilt on them (flat timing passes on the base), the leaves with far registers and the hold cells in the top's electrical repair, the top's 1.0 GHz round routed whole.

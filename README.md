@@ -11,23 +11,23 @@ Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GH
 **Release 1.0** (commit 78cb467, r19) stays the release: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout signed off both revisions at every level. This checkout holds the work toward **release 1.1**, whose release run from a clean checkout has not been made: one was started on ba41db8 and stopped after 1 h 50 min (both partitions built, the capture in its closing round), since its top would have failed sign-off on a pending row that r21's top no longer needs (a row under which nothing fails is itself a failure), and the machine was given to the top's own runs. What changed from 1.0, and why (r20, `runs/r20_handoff_readback.rst`; r21, `runs/r21_slew_range_models.rst`; review rows H1 to H6 in `doc/design_review.rst`):
 - one clock reference for the block's port budgets: at each corner the register nearest the mean clock arrival of the top's own registers, which the top's sign-off measures. The hand-off SDC comes per mode and corner and names it, and flat timing asks for the same register instead of the mean over every level's registers (12 ps earlier at FF in r19). Each level's shift constraints measure it before they hold `scan_en` (r20 measured it with every clock gate stopped, 9.3 ps earlier at SS). Flat timing now judges setup and hold at every corner and also runs on the 1.0 GHz revision;
 - every timing model is written with 60 ps of input slew for setup and 10 ps for hold, and each data pin carries a 60 ps slew limit, which the top's repair and sign-off keep (r20's top drove its partitions' pins at up to 608 ps against models taken at one sharp slew);
+- every timing model carries the block's OCV derates: `write_timing_model` leaves them out, so each data pin's setup and hold values now take the derates' share of its worst slack (up to 34.0 ps at the capture's slow model); r21's flat setup miss came from their absence (r22);
 - the top's closing round gives back the clock step's delay buffers ahead of a branch more than 15 ps late (the south tap, 64.5 ps late in r20, carried the port register that failed sign-off's skew), the top runs a second closing round that repairs hold against the reference register of the rebalanced tree, and an endpoint that the resizer's hold repair leaves under the margin gets a hold buffer at its own data pin;
 - the ECO rounds keep every signed-off wire whose net kept its pins, so the partitions' 1.0 GHz rounds (all threshold swaps) route nothing and no endpoint outside their edits moves (0.00 ps). The closing rounds still route the whole block once a net changes (open, below);
 - the clock steps remove the buffers that a moved sink leaves without load, and our clock check fails on any clock cell without load at every level;
 - the hand-off is read back from its folder alone: KLayout on each GDS against its LEF, OpenSTA on the netlists, SPEF and SDC against our flat timing, the top's Liberty models' hold arcs against the reference, and the chain list traced again. The first read-back found two faults of 1.0's hand-off (SDC budgets from the ideal clock edge, the top's typical model written on the partitions' slow models); both are fixed;
 - `make signoff` runs our own checks beside the sign-off runs and the two revisions' top sign-offs side by side.
 
-Measured on r20's partitions (r21 keeps their base layouts and writes their models again): analyzer setup +20.6 ps and hold +9.7 ps at 960 MHz, +16.2 ps and +9.7 ps at 1.0 GHz with 24 threshold swaps (0.08%); capture +32.2 ps and +7.3 ps, and +16.0 ps and +7.3 ps with 4 swaps (0.02%). All four are SIGNOFF PASS.
+Measured on r20's partitions (r21 and r22 keep their base layouts and write their models again): analyzer setup +20.6 ps and hold +9.7 ps at 960 MHz, +16.2 ps and +9.7 ps at 1.0 GHz with 24 threshold swaps (0.08%); capture +32.2 ps and +7.3 ps, and +16.0 ps and +7.3 ps with 4 swaps (0.02%). All four are SIGNOFF PASS (r20).
 
-Measured on r21's top (ba41db8, the partitions of r20 with their new models): sign-off setup +8.4 ps and hold +10.3 ps at 960 MHz at every corner, port register skew, DRC, LVS, IR, equivalence, gate-level and every other check passing except three: 3 partition pins over the models' new 60 ps slew limit at SS, 15 clock pins over 60 ps at TT, and the record check (the new top's figures against r20's recorded ones; r21 was not recorded); 162.85 mW. Flat timing across the levels: hold passes at every corner in both modes (+14.3 ps at SS, +11.5 ps at TT, +6.9 ps at FF); setup misses by 5.3 ps at SS on one path, `scan_in[18]` into the capture's first chain-2 flop. Our clock check: no clock cell without load (6,288 clock cells), register skew over all levels 85.0 ps at SS (r20: 120.2 ps), aclk's mean 26.5 ps before clk's at FF.
+Measured on r22's first trial (dbdf241; `runs/r22_derated_models.rst`), the top rebuilt from synthesis on the partitions' models with their derates: flat timing across the levels passes at every corner in both modes (setup +7.2 ps, hold +6.6 ps at SS, +7.2 ps at FF, +11.4 ps at TT), the top's sign-off reads the same figures (setup +7.25 ps, hold +6.6 ps), and every sign-off check passes except the open slew items (7 partition pins at 63 to 65 ps at SS, each behind an HB1xp67 repeater of the closing rounds; 2 clock pins at 71.8 ps at TT, two registers far up the west strip from their leaf buffer) and the record check (the cell area has grown 10.1% since release 1.0, and setup sits at +7.25 ps where release 1.0's top had +46.8 ps against models without derates); 162.96 mW, IR 1.53%. Its 1.0 GHz round (15 resized cells, 0.06%) missed setup by 1.0 ps at SS after routing the whole block again. r22's second trial (closing rounds with far leaf registers given a copy of their buffer and the hold cells barred from the electrical repair, and a 10 ps setup margin in the top's 1.0 GHz round) is recorded in the same run record. Our clock check on trial a: no clock cell without load (6,320 clock cells), register skew over all levels 73.1 ps at SS, aclk's mean 28.2 ps before clk's at FF.
 
 Open (details in `signoff/pending`, and in the run records):
-- the top of r21 does not sign off: 3 partition pins over the models' new 60 ps slew limit at SS (worst 65.1 ps), and 15 clock pins over 60 ps at TT on one long north leaf (124.1 ps), besides the record check of an unrecorded run; every other sign-off check passes, the port register skew among them. Release 1.0's top (r19) is the last signed-off one;
-- the partitions' timing models carry no OCV derate: `write_timing_model` leaves `set_timing_derate` out, so at a partition pin a model's setup and hold values lack about 5% of the partition's internal paths. Read as the cause of the one flat setup miss above: at that pin the capture's model allows 13.7 ps more than flat timing. Found in r21, not yet attempted (row `views-derate`);
-- the 1.0 GHz revision of r21's top was not signed off in this work: its round (all 7 changed nets routed by the stepped passes) was still routing when the work stopped, so its sign-off and flat timing were not run;
-- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20), and over all levels 85.0 ps (r21); aclk's mean 26.5 ps before clk's at FF against our 20 ps (r21). Sign-off's clock checks pass on both partitions;
+- the top of r22 trial a does not sign off: the two slew items above and the record check; trial b's result is in `runs/r22_derated_models.rst`. Release 1.0's top (r19) is the last signed-off one;
+- the 1.0 GHz revision of trial a: setup -1.0 ps at SS in its sign-off and in flat timing (`smp_data[129]` into `capture_data_q[129]`);
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20), and over all levels 73.1 ps (r22); aclk's mean 28.2 ps before clk's at FF against our 20 ps (r22). Sign-off's clock checks pass on both partitions;
 - the mean clock latency at the top, about 650 ps at SS, against the plan's aim of well under 500 ps;
-- the closing rounds route the whole block again once a net changes: the detailed router stopped with DRT-1231 on routing only the changed nets of the capture's round in three attempts (row `close-route`).
+- the closing rounds, and from r22 the top's 1.0 GHz round, route the whole block again once a net changes (row `close-route`).
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
