@@ -383,7 +383,7 @@ Analyzer registers (0x1000 + 0x1000 c)
 
 Offsets not listed, and ``LIMIT[k]`` for ``k`` at or above LP, respond SLVERR.
 
-Window. ``sync_start`` starts the window counter at 0 when ``CTRL.run`` is 1, resets the window number, the phase counter and the sample index, and discards the sums in progress. The window is then active until ``run`` is written 0. While active, every valid cycle advances the counter. A window is ``128 * WINDOW`` valid cycles long, and the next window starts in the cycle after the last one, so no sample is lost between windows. The window length and ``TONE_SHIFT`` are copied into working registers at each window start, so a write applies to the first window that starts after the write has been acknowledged. A write that takes effect in the cycle a window closes therefore applies one window later. When ``sync_start`` arrives with ``run`` at 0, it resets the counters and leaves the window inactive.
+Window. ``sync_start`` starts the window counter at 0 when ``CTRL.run`` is 1, resets the window number, the phase counter and the sample index, and discards the sums in progress. The window is then active until ``run`` is written 0. While active, every valid cycle advances the counter. The valid cycle in which ``sync_start`` takes effect still belongs to the window in progress, and the new window starts with the next valid cycle. A window is ``128 * WINDOW`` valid cycles long, and the next window starts in the cycle after the last one, so no sample is lost between windows. The window length and ``TONE_SHIFT`` are copied into working registers at each window start, so a write applies to the first window that starts after the write has been acknowledged. A write that takes effect in the cycle a window closes therefore applies one window later. When ``sync_start`` arrives with ``run`` at 0, it resets the counters and leaves the window inactive.
 
 Window results. At each window end the analyzer latches a complete result set: the window number, sum, sum of squares, minimum, maximum, I and Q. ``CMD.snap`` copies the latest complete set into the held readout registers (offsets 0x080 to 0x0A8) in one cycle, and they keep it until the next ``snap``. Software therefore gives ``snap`` and then reads the words of one window in any order. A ``snap`` in the cycle in which a new set is latched copies the previous set. ``RES_SEQ`` tells which window the held set belongs to. ``sync_start`` clears the latest set, so a ``snap`` before the first window end holds zeros with ``RES_SEQ[31]`` low.
 

@@ -22,7 +22,8 @@ module window_control (
 );
 
   // WINDOW COUNTER
-  // The sample of a sync_start cycle belongs to no window, and the first valid cycle after it is n = 0.
+  // The sample of a sync_start cycle still belongs to the window in progress, and the first valid
+  // cycle after it is n = 0 of the new window.
   logic [14:0] count;
   logic [15:0] window_count;
   logic [7:0]  period_last;   // working window length in periods, minus one
@@ -31,7 +32,7 @@ module window_control (
   logic        first;
   logic        last;
 
-  assign counting = window_active & sample_valid & ~sync_start;
+  assign counting = window_active & sample_valid;
   assign first = counting & (count == '0);
   assign last = counting & (count[6:0] == 7'h7F) & (count[14:7] == period_last);
 
@@ -127,7 +128,8 @@ module window_control (
   assign discard = start_tag[7];
 
   // COEFFICIENT PREFETCH
-  // A start fetches rows 0 and 1 in two cycles, and the last use of row r fetches row r + 2 into its slot.
+  // A start fetches rows 0 and 1 in two cycles, and the last use of row r fetches row r + 2 into its slot
+  // (not in a start's cycle, whose fetch of row 0 takes the slot).
   logic start_fetch;
   logic second_row_pending;
 
@@ -138,7 +140,7 @@ module window_control (
       prefetch_read <= 1'b0;
       second_row_pending <= 1'b0;
     end else begin
-      prefetch_read <= start_fetch | second_row_pending | (counting & count[0]);
+      prefetch_read <= start_fetch | second_row_pending | (counting & ~sync_start & count[0]);
       second_row_pending <= start_fetch;
     end
   end

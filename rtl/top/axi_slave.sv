@@ -66,8 +66,12 @@ module axi_slave (
   logic [31:0] hold_wdata_q;
 
   // ACCEPT
-  // A transfer is taken only with the core out of reset and idle, so a
+  // The valids are first seen with the core out of reset and idle, so a
   // transaction left over from an AXI reset finishes before the next one.
+  // The holding registers load then, and the readies are high in the next
+  // cycle (DECODE). The transfer takes place there only if its valids are
+  // still high; if they fell (the master was reset), the slave goes back to
+  // IDLE and neither requests nor responds.
   logic        may_accept;
   logic        accept_write;
   logic        accept_read;
@@ -120,6 +124,10 @@ module axi_slave (
   logic [1:0] response;
   logic       from_core;
   logic       response_taken;
+  logic       handshake;
+
+  // In DECODE the readies are high: the transfer takes place if its valids are too.
+  assign handshake = hold_we_q ? (s_axi_awvalid && s_axi_wvalid) : s_axi_arvalid;
 
   always_comb begin
     respond = 1'b0;
@@ -127,7 +135,9 @@ module axi_slave (
     from_core = 1'b0;
     case (state_q)
       DECODE: begin
-        if (hold_target_q == '0) begin
+        if (!handshake) begin
+          respond = 1'b0;
+        end else if (hold_target_q == '0) begin
           respond = 1'b1;
           response = RESP_DECERR;
         end else if ((hold_we_q && !hold_strobe_full_q) || core_in_reset) begin
@@ -180,7 +190,9 @@ module axi_slave (
           end
         end
         DECODE: begin
-          if (respond) begin
+          if (!handshake) begin
+            state_q <= IDLE;
+          end else if (respond) begin
             state_q <= RESPOND;
           end else begin
             state_q <= WAIT_CORE;
