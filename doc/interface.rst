@@ -134,6 +134,10 @@ Latencies at the pins
      - 8
    * - ``xtrig_in`` to ``tb_trig``, one-stage sequence on ``xtrig_in``
      - 5
+   * - cause to its ``IRQ_STATUS`` bit (the trigger register, the ring's last row, the event cycle of the 256th log entry)
+     - 1
+   * - ``IRQ_STATUS`` and ``IRQ_ENABLE`` to ``tb_irq`` at the pin (a trigger raises ``tb_irq`` two cycles after ``tb_trig``)
+     - 2
 
 The event latency is counted as follows: top input register (1), analyzer input register A0 (2), A1 (3), A2 (4), analyzer event register A3 (5), capture input register (6), stage match (7), trigger register (8), east output register (9). ``tb_trig`` is high in cycle 9 when the sample is at the pins in cycle 0. The requirement is at most 12.
 
@@ -174,7 +178,7 @@ AXI4-Lite slave
 - One transaction is in progress at a time. A write is accepted when ``awvalid`` and ``wvalid`` are both high: ``awready`` and ``wready`` are then high together for one cycle. A read is accepted by ``arready`` for one cycle. No further transfer is accepted until the response has been taken (``bvalid`` with ``bready``, or ``rvalid`` with ``rready``).
 - A write and a read presented in the same ``aclk`` cycle are served write first. The read then returns the value after the write.
 - Address bits [1:0] are ignored. Each register is 32 bits wide.
-- A write with ``wstrb`` other than 4'hF writes nothing and responds SLVERR.
+- A write with ``wstrb`` other than 4'hF writes nothing and responds SLVERR, also to a read-only register, and DECERR outside every region.
 - Responses: OKAY (0), SLVERR (2) for an address inside a region that maps no register, for the error cases listed with each register, and for a transaction cut short by a core reset, DECERR (3) for an address outside every region. Read data is 0 with SLVERR and DECERR.
 - Writes to a read-only register are ignored and respond OKAY. This includes ``LOG[i]``, whose SLVERR rule applies to reads only.
 
@@ -282,7 +286,7 @@ Top registers (0x0000)
      - 
      - word ``w`` (0 to 11) of the selected ring row: row bits [32w +: 32]
 
-Readout. The row buffer holds one 384-bit ring row. A read of ``READOUT_DATA[w]`` when the buffer does not hold the row that ``READOUT_ROW`` selects fetches that row from the capture first. When the capture refuses the row (see Ring), that read and every later read of the same row return SLVERR, and ``READOUT_STATUS[1]`` is set until the next fetch. A refused row is not fetched again until the buffer is emptied. A write to ``READOUT_ROW`` and any write into the capture's region empty the buffer, so that a row of an earlier capture is never served.
+Readout. The row buffer holds one 384-bit ring row. A read of ``READOUT_DATA[w]`` when the buffer does not hold the row that ``READOUT_ROW`` selects fetches that row from the capture first. When the capture refuses the row (see Ring), that read and every later read of the same row return SLVERR, and ``READOUT_STATUS[1]`` is set until the next fetch. A refused row is not fetched again until the buffer is emptied. Any write with all four strobes to ``READOUT_ROW`` or into the capture's region, at an unmapped offset too, empties the buffer, so that a row of an earlier capture is never served.
 
 Analyzer registers (0x1000 + 0x1000 c)
 --------------------------------------
@@ -383,7 +387,7 @@ Analyzer registers (0x1000 + 0x1000 c)
 
 Offsets not listed, and ``LIMIT[k]`` for ``k`` at or above LP, respond SLVERR.
 
-Window. ``sync_start`` starts the window counter at 0 when ``CTRL.run`` is 1, resets the window number, the phase counter and the sample index, and discards the sums in progress. The window is then active until ``run`` is written 0. While active, every valid cycle advances the counter. The valid cycle in which ``sync_start`` takes effect still belongs to the window in progress, and the new window starts with the next valid cycle. A window is ``128 * WINDOW`` valid cycles long, and the next window starts in the cycle after the last one, so no sample is lost between windows. The window length and ``TONE_SHIFT`` are copied into working registers at each window start, so a write applies to the first window that starts after the write has been acknowledged. A write that takes effect in the cycle a window closes therefore applies one window later. When ``sync_start`` arrives with ``run`` at 0, it resets the counters and leaves the window inactive.
+Window. ``sync_start`` starts the window counter at 0 when ``CTRL.run`` is 1, resets the window number, the phase counter and the sample index, and discards the sums in progress. The window is then active until ``run`` is written 0, which ends it one cycle after the write takes effect. So when one ``CTRL`` write clears both ``run`` and ``map_en``, the map stops taking samples one cycle before the window stops counting them. A window ended by writing ``run`` 0 gives no result set and no ``tone_valid``, and writing ``run`` 1 starts no window, since only ``sync_start`` starts one. While active, every valid cycle advances the counter. The valid cycle in which ``sync_start`` takes effect still belongs to the window in progress, and the new window starts with the next valid cycle. A window is ``128 * WINDOW`` valid cycles long, and the next window starts in the cycle after the last one, so no sample is lost between windows. The window length and ``TONE_SHIFT`` are copied into working registers at each window start, so a write applies to the first window that starts after the write has been acknowledged. A write that takes effect in the cycle a window closes therefore applies one window later. When ``sync_start`` arrives with ``run`` at 0, it resets the counters and leaves the window inactive.
 
 Window results. At each window end the analyzer latches a complete result set: the window number, sum, sum of squares, minimum, maximum, I and Q. ``CMD.snap`` copies the latest complete set into the held readout registers (offsets 0x080 to 0x0A8) in one cycle, and they keep it until the next ``snap``. Software therefore gives ``snap`` and then reads the words of one window in any order. A ``snap`` in the cycle in which a new set is latched copies the previous set. ``RES_SEQ`` tells which window the held set belongs to. ``sync_start`` clears the latest set, so a ``snap`` before the first window end holds zeros with ``RES_SEQ[31]`` low.
 
@@ -391,7 +395,7 @@ Statistics. Over the window, the sum and sum of squares of ``v`` and its least a
 
 Tone correlator. Sample ``p`` of the ``n``-th valid cycle of the window (``n`` from 0) has the index ``s = 8 (n mod 128) + p``. Its coefficient entry ``e[s]`` holds the I coefficient in bits [7:0] and the Q coefficient in bits [15:8], both signed. The I sum is the sum of ``v * ci[s]`` and the Q sum the sum of ``v * cq[s]`` over the window. At each window end the analyzer drives ``tone_i = sat24(I >>> TONE_SHIFT)`` and ``tone_q = sat24(Q >>> TONE_SHIFT)`` with ``tone_valid`` high for one cycle, where ``sat24`` saturates to the 24-bit signed range. When the window's last sample is at the west pins in cycle 0, ``tone_valid`` is high at the analyzer's output in cycle 12. The four analyzers, started by one ``sync_start`` and given the same valid pattern, raise it in the same cycle.
 
-Coefficient table writes. The table macro has no write mask, so a row is written whole. Register writes to the words of one row are collected in a staging register. When all eight words of a row have been written, in any order and with no write to another row between, the row is written to the table in the first cycle in which the correlator does not read it. A write to a word of another row before the eighth word discards the partial row and starts collecting the new one. Writing a word twice keeps the second value, and writes to other registers leave the staging register alone. A read of ``COEF`` returns the table contents, which include every row completed before the read was issued, never the staging register. A row written while a window is active takes effect at the correlator's next read of that row, so the window in progress can mix old and new coefficients of that row; the first window that starts after the write has been acknowledged uses only the new ones.
+Coefficient table writes. The table macro has no write mask, so a row is written whole. Register writes to the words of one row are collected in a staging register. When all eight words of a row have been written, in any order and with no write to another row between, the row is written to the table in the first cycle in which the correlator does not read it. A write to a word of another row before the eighth word discards the partial row and starts collecting the new one. Writing a word twice keeps the second value, and writes to other registers leave the staging register alone. A core reset drops a partly staged row. A read of ``COEF`` returns the table contents, which include every row completed before the read was issued, never the staging register. A row written while a window is active takes effect at the correlator's next read of that row, so the window in progress can mix old and new coefficients of that row; the first window that starts after the write has been acknowledged uses only the new ones.
 
 Events. In every valid cycle, registered at A3:
 
@@ -547,27 +551,27 @@ Capture registers (0x5000)
 
 Offsets not listed respond SLVERR. A read of ``LOG[i]`` with ``i`` at or above ``LOG_COUNT`` responds SLVERR.
 
-Held registers. ``CMD.snap`` copies the timestamp counter, the stage timestamps, ``TRIG_ROW``, ``ROWS_WRITTEN`` and the gap registers into the registers marked "held" in one cycle, and they keep those values until the next ``snap``. So a 48-bit value is never read half before and half after a change.
+Held registers. ``CMD.snap`` copies the timestamp counter, the stage timestamps, ``TRIG_ROW``, ``ROWS_WRITTEN`` and the gap registers into the registers marked "held" in one cycle, and they keep those values until the next ``snap``. A ``snap`` given with other commands in one ``CMD`` write copies the values from before them. So a 48-bit value is never read half before and half after a change.
 
-Sources. Each converter has a 16-bit source field in the stage masks: [0] glitch, [1] over-range, [2] tone flag, [8+j] limit pair ``j``. ``xtrig_in`` is the 65th source. The log and ``tb_evt`` use 17 groups: bit ``4c`` glitch of converter ``c``, ``4c+1`` any limit pair of ``c``, ``4c+2`` over-range of ``c``, ``4c+3`` tone flag of ``c``, and bit 16 ``xtrig_in``.
+Sources. Each converter has a 16-bit source field in the stage masks: [0] glitch, [1] over-range, [2] tone flag, [8+j] limit pair ``j``. The other bits of the field (3 to 7, and ``8+j`` for ``j`` at or above LP) are reserved. ``xtrig_in`` is the 65th source. The log and ``tb_evt`` use 17 groups: bit ``4c`` glitch of converter ``c``, ``4c+1`` any limit pair of ``c``, ``4c+2`` over-range of ``c``, ``4c+3`` tone flag of ``c``, and bit 16 ``xtrig_in``.
 
 Event timing. The capture registers the analyzers' events, tone results and ``xtrig_in`` in its input register. The glitch, limit and over-range sources and ``xtrig_in`` are judged in the cycle in which they are in that register (the event cycle). A tone flag is judged in the cycle in which the magnitude check produces it.
 
-Timestamp. A 48-bit counter advances by one every cycle and wraps at 2^48. ``TS_LOAD`` mode 1 loads ``TS_PRESET`` so that the counter reads it in the cycle after the write takes effect. Mode 2 loads it so that the counter reads ``TS_PRESET`` in the cycle in which ``tb_trig`` is high at the pin after the next trigger. Mode 3 loads it so that the counter reads ``TS_PRESET`` in the cycle in which ``xtrig_in`` is high at the pin for the first time after the request. A new ``TS_LOAD`` write replaces a pending load. Mode 3 acts on a low-to-high change of ``xtrig_in``. Two copies on the chip whose ``tb_trig`` and ``xtrig_in`` are joined through a path of ``d`` cycles are aligned by mode 2 in one and mode 3 in the other, with a preset larger by ``d`` in the second. A stage or log timestamp is the counter value in the event cycle, which is 6 cycles after the sample was at the west pins (2 after ``xtrig_in`` was at its pin).
+Timestamp. A 48-bit counter advances by one every cycle and wraps at 2^48. A core reset sets it to 0, and it counts from the capture's first cycle out of reset. ``TS_LOAD`` mode 1 loads ``TS_PRESET`` so that the counter reads it in the cycle after the write takes effect. In mode 2 the counter counts on from its old value until the cycle in which ``tb_trig`` of the next trigger is high at the pin, and reads ``TS_PRESET`` from that cycle. Mode 3 acts on the next low-to-high change of ``xtrig_in``, which the capture sees two cycles after the pin. From that edge's event cycle on, the counter reads as if it had read ``TS_PRESET`` in the pin cycle (the event cycle gets ``TS_PRESET + 2``), and in the two cycles before it keeps the old count. A new ``TS_LOAD`` write replaces a pending load. Two copies on the chip whose ``tb_trig`` and ``xtrig_in`` are joined through a path of ``d`` cycles are aligned by mode 2 in one and mode 3 in the other, with a preset larger by ``d`` in the second. A stage or log timestamp is the counter value in the event cycle, which is 6 cycles after the sample was at the west pins (2 after ``xtrig_in`` was at its pin).
 
-Trigger sequencer. With ``SEQ_CTRL[0]`` set, stage ``k`` counts the event cycles in which any source in its masks is high. When the count reaches the stage's match count, the stage completes: its timestamp is recorded, and the sequencer moves to stage ``k + 1``, which counts from the next event cycle, or, at the last stage, fires the trigger and returns to stage 0. ``CMD.force_trigger`` fires the trigger directly and leaves the stage and its count as they are. The trigger is a one-cycle pulse on ``tb_trig``. After a trigger in event cycle ``e``, the holdoff covers event cycles ``e + 1`` to ``e + HOLDOFF``, with ``HOLDOFF`` read when the trigger fires. While it runs, no stage counts and no trigger fires, ``force_trigger`` included: a trigger during holdoff is ignored. ``seq_restart`` and clearing ``SEQ_CTRL[0]`` return the sequencer to stage 0 with its counts at 0.
+Trigger sequencer. With ``SEQ_CTRL[0]`` set, stage ``k`` counts the event cycles in which any source in its masks is high. When the count reaches the stage's match count, the stage completes: its timestamp is recorded, and the sequencer moves to stage ``k + 1``, which counts from the next event cycle, or, at the last stage, fires the trigger and returns to stage 0. A match count written at or below the count that a stage has reached completes the stage at its next hit. If ``SEQ_CTRL`` is written with a last stage below the stage at which the sequencer stands, that stage fires the trigger when it completes, and the sequencer returns to stage 0. ``CMD.force_trigger`` fires the trigger directly and leaves the stage and its count as they are. The trigger is a one-cycle pulse on ``tb_trig``. After a trigger in event cycle ``e``, the holdoff covers event cycles ``e + 1`` to ``e + HOLDOFF``, with ``HOLDOFF`` read when the trigger fires. While it runs, no stage counts and no trigger fires, ``force_trigger`` included: a trigger during holdoff is ignored. ``seq_restart`` and clearing ``SEQ_CTRL[0]`` return the sequencer to stage 0 with its counts at 0, and a holdoff that runs goes on.
 
-Tone magnitude check. When ``tone_valid[c]`` arrives, the magnitude ``tone_i^2 + tone_q^2`` of converter ``c`` (48 bits) is computed by one shared pair of squarers, serving the converters in turn, 0 first. Its bits [47:16] go to ``TONE_MAG[c]``, and the tone flag of ``c`` is high for one cycle when they are below ``TONE_LO[c]`` or above ``TONE_HI[c]``. With ``tone_valid`` at the analyzers' outputs in cycle 12 as above, the flag of converter ``c`` is judged in cycle ``18 + c``, which is its event cycle.
+Tone magnitude check. When ``tone_valid[c]`` arrives, the magnitude ``tone_i^2 + tone_q^2`` of converter ``c`` (48 bits) is computed by one shared pair of squarers. Converter ``c`` is due ``c + 2`` cycles after its ``tone_valid`` is high at the analyzer's output, and waits while the pair serves another. In each cycle the pair takes the lowest converter that is due or waiting, and that converter's flag is judged four cycles later. Its bits [47:16] go to ``TONE_MAG[c]``, and the tone flag of ``c`` is high for one cycle when they are below ``TONE_LO[c]`` or above ``TONE_HI[c]``. With all four ``tone_valid`` at the analyzers' outputs in cycle 12 as above, the flag of converter ``c`` is judged in cycle ``18 + c``, which is its event cycle.
 
-Ring. ``CMD.arm`` clears the rows-written count, the trigger row and the gap records, and starts the ring: from the next cycle, while armed, every cycle writes one 384-bit row of the samples in the capture's input register, laid out as ``smp_data``, whatever ``smp_valid`` is. Ring row ``r`` (0 to 511) is in bank ``r[8]`` at address ``r[7:0]``. The first trigger while armed is recorded: the trigger row holds the samples that were at the west pins four cycles before ``tb_trig`` is high at its pin. The sample that caused a sequencer trigger is therefore in row ``TRIG_ROW - 5`` (mod 512). After the trigger row, ``POST_ROWS`` more rows are written and the ring stops, with ``STATUS[0]`` low and ``STATUS[2]`` high. ``CMD.disarm`` stops it at once and leaves ``STATUS[2]`` low. A ``CMD`` write with both ``arm`` and ``disarm`` arms the ring. The first row is written in the cycle after arming, so a trigger forced by the arming write itself fires ``tb_trig`` but is not recorded. A trigger that fires before 512 rows have been written is recorded all the same; the rows before the first row written since arming are then not readable.
+Ring. ``CMD.arm`` clears the rows-written count, the trigger row and the gap records, and starts the ring: from the next cycle, while armed, every cycle writes one 384-bit row of the samples in the capture's input register, laid out as ``smp_data``, whatever ``smp_valid`` is. Ring row ``r`` (0 to 511) is in bank ``r[8]`` at address ``r[7:0]``. The first trigger while armed is recorded: the trigger row holds the samples that were at the west pins four cycles before ``tb_trig`` is high at its pin. The sample that caused a sequencer trigger is therefore in row ``TRIG_ROW - 5`` (mod 512). After the trigger row, ``POST_ROWS`` more rows are written and the ring stops, with ``STATUS[0]`` low and ``STATUS[2]`` high. A ``POST_ROWS`` value written at or below the number of rows already written after the trigger row stops the ring after its next row. ``CMD.disarm`` stops the ring at once and leaves ``STATUS[2]`` as it is, low while the ring runs and high after it has stopped on its own. A ``CMD`` write with both ``arm`` and ``disarm`` arms the ring. The first row, row 0, is written in the cycle after arming, so a trigger forced by the arming write itself fires ``tb_trig`` but is not recorded. A trigger forced together with ``disarm`` is not recorded either. Other commands given in one ``CMD`` write do not affect each other. A trigger that fires before 512 rows have been written is recorded all the same; the rows before the first row written since arming are then not readable.
 
 Ring readout. A row is read through the top's readout buffer by its offset ``o`` from the trigger row. Let ``a`` be the number of rows written after the trigger row and ``N`` the rows-written count. Row ``TRIG_ROW + o`` (mod 512) is readable when the ring is not armed, a trigger row is recorded, and ``0 <= a - o <= N - 1``. The capture refuses any other row, and the top then returns SLVERR. A ring read while armed is refused, since the macros are single-port and busy with writes.
 
 Gap records. A converter whose ``smp_valid`` is low in a cycle in which a row is written sets its gap flag, keeps the ring row of its first such row, and keeps the ring row of its latest such row with the number of rows written after it, saturating at 512 and frozen when the ring stops. Only rows written after the latest gap are known to hold valid samples of that converter.
 
-Event log. In an event cycle in which some group enabled in ``LOG_MASK`` rises (high now, low in the previous event cycle), one 64-bit entry is written: [46:0] the timestamp's bits 46 to 0, [63:47] the enabled groups that rose. Simultaneous rising edges share one entry. The log stops when 256 entries have been written, sets ``STATUS[3]`` and raises the log-full interrupt. ``CMD.log_clear`` empties it. A read of an entry waits for a cycle in which no entry is written; entries below ``LOG_COUNT`` never change until ``log_clear``, so the result is the same whichever comes first.
+Event log. A group rises in an event cycle in which its level is high and was low in the previous event cycle. In an event cycle in which a group enabled in ``LOG_MASK`` rises, one 64-bit entry is written: [46:0] the timestamp's bits 46 to 0, [63:47] the enabled groups that rose. Enabling a group that is already high, or that rose while it was disabled, writes no entry. Simultaneous rising edges share one entry. The log stops when 256 entries have been written, sets ``STATUS[3]`` and raises the log-full interrupt. ``CMD.log_clear`` empties it. A read of an entry waits for a cycle in which no entry is written; entries below ``LOG_COUNT`` never change until ``log_clear``, so the result is the same whichever comes first.
 
-``tb_evt[c]`` is high in the cycle after an event cycle in which a group of converter ``c`` enabled in ``EVT_OUT_MASK`` is high. The tone group counts in the cycle after its flag.
+``tb_evt[c]`` is high at the pin two cycles after an event cycle in which a group of converter ``c`` enabled in ``EVT_OUT_MASK`` is high, so in cycle ``20 + c`` for a tone flag.
 
 Where requests meet
 -------------------
@@ -599,5 +603,9 @@ Where requests meet
      - recorded; rows older than the first row written since arming return SLVERR
    * - ``TS_LOAD`` mode 1 in the same cycle as a stage completion
      - the stage records the counter value before the load
-   * - register write to the capture while the top's readout buffer holds a row
+   * - ``TS_LOAD`` write against a trigger
+     - a write that takes effect up to the cycle after the trigger's event cycle acts before the trigger (a mode 2 request is served by that trigger, and any other mode cancels a waiting mode 2 load before it). A later write acts after the trigger.
+   * - source hit against ``seq_restart`` or a write that clears ``SEQ_CTRL[0]``
+     - the hit in the event cycle just before the one in which the request takes effect is not counted, since the sequencer judges each event cycle in the cycle after it. After ``seq_restart``, stage 0 counts from the event cycle in which it takes effect.
+   * - write with all four strobes into the capture's region while the top's readout buffer holds a row
      - the buffer is emptied
