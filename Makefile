@@ -165,7 +165,7 @@ OWN_CHECKS := power-sources scan xcheck formal flat-timing \
   utilization-analyzer utilization-capture \
   vt-analyzer vt-capture vt-pangolin \
   clocks-analyzer clocks-capture clocks-pangolin \
-  check-analyzer check-capture check-pangolin
+  check-analyzer check-capture check-pangolin register-clocks register-clocks-bad
 ECO_CHECKS := $(foreach level,$(LEVELS),eco-count-$(level) eco-vt-$(level)) flat-timing-eco
 HANDOFF_CHECKS := handoff-check-base handoff-check-eco handoff-check-bad
 ALL_CHECKS := $(OWN_CHECKS) $(ECO_CHECKS) $(HANDOFF_CHECKS)

@@ -10,18 +10,19 @@ source constraints/partition.tcl
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
+# TEST CONTROL
+# Every scan flop takes SI, so their SE pins are held at 1. The scan_en port
+# is not held: with the kit's clock gate model, OpenSTA passes no clock
+# through a gate whose SE is a constant 1, and every gated register would be
+# left untimed. The gates' SE pins are timed from scan_en as an input below.
+# scan_en stays high through the whole shift, so its paths get no hold check.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+set_false_path -hold -from [get_ports scan_en]
+
 # INTERFACE BUDGETS
 # In shift every port gives the outside 40% of the period, as the top's own
 # scan ports do, and keeps the rest for the chain heads and tails inside.
-# The reference is measured before scan_en is held: with the kit's clock
-# gate model a session stops the clock at every gate whose SE is held at 1,
-# and the gated registers would drop out of the mean.
 set outside [at_mean_arrival clk]
-
-# TEST CONTROL
-# Scan shift mode: every scan flop takes SI and every clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
-
 set shift_budget [expr {0.40 * $period}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $shift_budget $inputs

@@ -19,9 +19,17 @@ set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold [expr {
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold [expr {8 + $pin_skew}]
 
 # MODE
-# Scan shift: every scan flop takes its scan input (scan_en, held below),
-# every clock gate is open and the reset pins reach the registers directly.
+# Scan shift: every scan flop takes its scan input, every clock gate is open
+# and the reset pins reach the registers directly.
 set_case_analysis 1 [get_ports scan_mode]
+
+# The scan flops' SE pins are held at 1. The scan_en port is not held: with
+# the kit's clock gate model, OpenSTA passes no clock through a gate whose SE
+# is a constant 1, and every gated register would be left untimed. The
+# gates' SE pins are timed from scan_en as a clk input below. scan_en stays
+# high through the whole shift, so its paths get no hold check.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+set_false_path -hold -from [get_ports scan_en]
 
 # DERATES
 # Every instance at this level has a view per corner, so none takes the 10%
@@ -49,20 +57,12 @@ if {[info commands port_reference] ne ""} {
     set clk_outside [at_mean_arrival clk]
     set aclk_outside [at_mean_arrival aclk]
 }
-
-# SCAN ENABLE
-# The references above are measured before scan_en is held: with the kit's
-# clock gate model a session stops the clock at every gate whose SE is held
-# at 1, and the gated registers dropped out of the mean (2368 of 2827
-# registers in flat timing, 9.3 ps earlier at SS in r20; the hand-off's shift
-# SDC named other registers than its functional one).
-set_case_analysis 1 [get_ports scan_en]
 set budget [expr {0.40 * $shift_period}]
 
 # CORE CLOCK PORTS
-# Every port but the AXI ones and chain 23 is on clk. The resets are bounded
-# below and the test pins are held here, so neither takes a budget.
-set apart [concat [get_ports {rst_n aresetn scan_en scan_mode}] [get_ports s_axi_*] [get_ports {scan_in[23] scan_out[23]}]]
+# Every port but the AXI ones and chain 23 is on clk, scan_en included. The
+# resets are bounded below and scan_mode is held, so neither takes a budget.
+set apart [concat [get_ports {rst_n aresetn scan_mode}] [get_ports s_axi_*] [get_ports {scan_in[23] scan_out[23]}]]
 set clk_inputs [all_inputs -no_clocks]
 set clk_outputs [all_outputs]
 foreach port $apart {

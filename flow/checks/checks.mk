@@ -115,6 +115,42 @@ clocks-%: $(ESTIMATED)
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS clocks $*"; else echo "FAIL clocks $*"; exit 1; fi
 
+# CLOCKED REGISTERS
+# Each level alone at SS in both modes, the top flat, on the final files.
+CLOCKED_RUNS := $(foreach level,analyzer capture pangolin,$(level)-func $(level)-shift)
+# $(1) the runs' folder, $(2) the run, $(3) more settings.
+CLOCKED_RUN = mkdir -p $(1) && \
+	LEVEL=$(word 1,$(subst -, ,$(2))) MODE=$(word 2,$(subst -, ,$(2))) CORNER=slow $(CHECK_ENV) $(3) \
+	  sta -no_init -no_splash -exit flow/checks/register_clocks.tcl > $(1)/$(2).log 2>&1 \
+	  || tail -n 1 $(1)/$(2).log | grep -q '^FAIL' \
+	  || echo "FAIL register clocks $(2) (sta stopped before its verdict)" >> $(1)/$(2).log
+
+.PHONY: register-clocks register-clocks-bad
+register-clocks: $(addprefix register-clocks-,$(CLOCKED_RUNS))
+	@failed=0; \
+	for run in $(CLOCKED_RUNS); do \
+	  log=$(CHECKS_BUILD)/register_clocks/$$run.log; \
+	  grep -E 'registers (clocked|without)|^(PASS|FAIL) ' $$log || echo "FAIL $$run: no result in $$log"; \
+	  tail -n 1 $$log | grep -q '^PASS' || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS register clocks"; else echo "FAIL register clocks"; exit 1; fi
+
+register-clocks-%: $(ESTIMATED)
+	@$(call CLOCKED_RUN,$(CHECKS_BUILD)/register_clocks,$*,)
+
+# The analyzer's shift constraints with scan_en held at 1, as a constant
+# that reaches the clock gates, must leave its gated registers without a clock.
+register-clocks-bad:
+	@mkdir -p $(CHECKS_BUILD)/register_clocks_bad
+	@{ cat constraints/analyzer_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	  > $(CHECKS_BUILD)/register_clocks_bad/analyzer_shift.sdc
+	@$(call CLOCKED_RUN,$(CHECKS_BUILD)/register_clocks_bad,analyzer-shift,SDC_FILE=$(CHECKS_BUILD)/register_clocks_bad/analyzer_shift.sdc); \
+	  log=$(CHECKS_BUILD)/register_clocks_bad/analyzer-shift.log; \
+	  grep -E 'registers (clocked|without)' $$log; \
+	  if grep -q 'registers without a clock' $$log && tail -n 1 $$log | grep -q '^FAIL'; then \
+	    echo "PASS the register clock check fails with scan_en held at the clock gates"; \
+	  else echo "FAIL the register clock check passed with scan_en held at the clock gates"; exit 1; fi
+
 # CLOCK CHECK ON A BAD INPUT
 # One leaf buffer of the analyzer's final netlist is given a net that nothing
 # reads, and the clock check must find it.

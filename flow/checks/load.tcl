@@ -162,17 +162,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# would leave every gated register untimed in shift. So shift holds the scan
-# flops' SE pins at 1 in place of the scan_en port, and the clock gates' SE
-# pins see scan_en as an input that settles at the clock edge. scan_en stays
-# high through the whole shift, so its paths get no hold check.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-}
 if {$level eq "pangolin"} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
