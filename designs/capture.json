@@ -44,7 +44,9 @@
       "+test=axi +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_axi +seed=10",
-      "+test=reset_both +seed=11"
+      "+test=reset_both +seed=11",
+      "+test=axi_reset_valid +seed=12",
+      "+test=sync_window_end +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -420,6 +420,25 @@ module axi_lite_master
     bready = 1'b0;
   endtask
 
+  // PRESENTED REQUEST
+  // Raises the valids of one write or read at the next drive point and returns with them high. The
+  // caller watches the handshake itself and withdraws the request with drop_all.
+  task automatic present(input bit is_write, input logic [15:0] addr, input logic [31:0] data);
+    drive_point();
+    if (is_write) begin
+      awaddr = addr;
+      awprot = 3'(rand32());
+      wdata = data;
+      wstrb = 4'hF;
+      awvalid = 1'b1;
+      wvalid = 1'b1;
+    end else begin
+      araddr = addr;
+      arprot = 3'(rand32());
+      arvalid = 1'b1;
+    end
+  endtask
+
   // PROTOCOL MONITOR
   int outstanding = 0;      // 0 none, 1 write, 2 read
   int core_reset_samples = 0;

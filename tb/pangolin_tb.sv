@@ -2243,6 +2243,93 @@ module pangolin_tb;
     gen_mode = GEN_IDLE;
   endtask
 
+  // SYNC_START AT A WINDOW END
+  // A SYNC_START write whose handshake is at the edge that ends cycle a puts its pulse in A0 together
+  // with the sample that was at the pins in cycle a + 4. The interface leaves this latency open, so it
+  // is taken from the register path of this RTL, and the first window of each case confirms it.
+  localparam int SYNC_LATENCY = 4;
+
+  // Every tone result of converter 0 raises tb_evt[0] 20 cycles after the window's last sample was at
+  // the pins. A second SYNC_START meets the window's 127th sample (offset -1), its 128th or the next one.
+  task automatic sync_at_window_end(int offset, string what);
+    int accepted;
+    int first_flag;
+    int window_end;
+    int sync_accept;
+    int sync_sample;
+    logic [3:0] resp;
+
+    wr(ana_base(0) + A_CTRL, 32'h0);
+    wr(ana_base(0) + A_CTRL, 32'h1);
+    wait_cycles(40);
+
+    // First window
+    u_axi.write(TOP_BASE + TOP_SYNC_START, 32'h1, 4'hF, resp);
+    check(resp == OKAY, $sformatf("%s: SYNC_START write responded %0d", what, resp));
+    accepted = u_axi.last_accept_cycle;
+    first_flag = -1;
+    while (first_flag < 0 && cyc < accepted + 300) begin
+      @(posedge clk);
+      first_flag = first_evt(0, accepted + 1, cyc - 1);
+    end
+    check(first_flag == accepted + SYNC_LATENCY + 148,
+          $sformatf("%s: first tone flag on tb_evt[0] %0d cycles after the SYNC_START write was accepted, expected %0d",
+                    what, (first_flag < 0) ? -1 : first_flag - accepted, SYNC_LATENCY + 148));
+
+    // The second write is accepted 256 cycles after the first, with the 128th sample of the second
+    // window. Requests start only on aclk edges, so for the odd offsets a gap in that window moves its
+    // last sample instead.
+    window_end = accepted + SYNC_LATENCY + 256;
+    sync_accept = accepted + 256;
+    if (offset != 0) begin
+      wait_until(window_end - 64);
+      edit_valid_on[0] = 1;
+      edit_valid_value[0] = 0;
+      window_end++;
+      sync_accept += offset + 1;
+    end
+    sync_sample = sync_accept + SYNC_LATENCY;
+
+    // Second SYNC_START
+    while (cyc < sync_accept - 2)
+      u_axi.drive_point();
+    u_axi.write(TOP_BASE + TOP_SYNC_START, 32'h1, 4'hF, resp, 1);
+    check(resp == OKAY, $sformatf("%s: SYNC_START write responded %0d", what, resp));
+    check(u_axi.last_accept_cycle == sync_accept,
+          $sformatf("%s: SYNC_START accepted in cycle %0d, planned %0d", what, u_axi.last_accept_cycle, sync_accept));
+
+    // Flags of the window in progress and of the next one
+    wait_until(sync_sample + 160);
+    check(evt_seen[(window_end + 20) & HMASK][0] == (offset >= 0),
+          $sformatf("%s: tb_evt[0] is %b 20 cycles after the window's 128th sample, expected %b", what,
+                    evt_seen[(window_end + 20) & HMASK][0], offset >= 0));
+    check(evt_seen[(sync_sample + 148) & HMASK][0],
+          $sformatf("%s: tb_evt[0] low 20 cycles after the 128th sample of the window that starts after sync_start", what));
+    for (int t = accepted + 1; t <= sync_sample + 156; t++)
+      if (t != accepted + SYNC_LATENCY + 148 && t != window_end + 20 && t != sync_sample + 148)
+        check(!evt_seen[t & HMASK][0],
+              $sformatf("%s: tb_evt[0] high %0d cycles after the sync_start sample, where no window ends 20 cycles before",
+                        what, t - sync_sample));
+  endtask
+
+  task automatic run_sync_window_end();
+    bring_up();
+    wr(ana_base(0) + A_WINDOW, 32'd1);
+    wr(CAP_BASE + C_TONE_LO, 32'hFFFF_FFFF);
+    wr(CAP_BASE + C_EVT_OUT_MASK, 32'h0008);
+
+    // The model starts its windows when the SYNC_START response arrives, so tb_evt is judged here by
+    // the window timing alone.
+    m_sync = 0;
+    gap_permille = '{0, 0, 0, 0};
+    random_span = 1500;
+    gen_mode = GEN_RANDOM;
+    sync_at_window_end(0, "sync_start with the window's 128th sample");
+    sync_at_window_end(-1, "sync_start with the window's 127th sample");
+    sync_at_window_end(1, "sync_start with the sample after the window's 128th");
+    gen_mode = GEN_IDLE;
+  endtask
+
   // ANALYZER ARITHMETIC
   task automatic run_analyzer_math();
     int window;
@@ -3758,11 +3845,69 @@ module pangolin_tb;
     sweep_core_reset(1, CAP_BASE + C_TS_PRESET, 32'h0, 32'hFFFF_FFFF);
   endtask
 
+  // AXI RESET WHILE THE VALIDS WAIT
+  // A request is presented for one aclk cycle with its readies low. Just after the edge that ends that
+  // cycle aresetn falls and the master, reset with it, drops the valids, so no transfer takes place.
+  task automatic withdraw_by_axi_reset(bit is_write, logic [15:0] addr, logic [31:0] data, string what);
+    u_axi.present(is_write, addr, data);
+    u_axi.sample_point();
+    check(!s_axi_awready && !s_axi_wready && !s_axi_arready,
+          $sformatf("%s: ready already high in the cycle the valids were presented", what));
+    @(posedge aclk);
+    #((period_ps / 4) * 1ps);
+    aresetn = 1'b0;
+    u_axi.drop_all();
+
+    // Eight aclk cycles in reset and eight after it
+    for (int n = 1; n <= 16; n++) begin
+      u_axi.sample_point();
+      check(!(s_axi_awvalid && s_axi_awready) && !(s_axi_wvalid && s_axi_wready) && !(s_axi_arvalid && s_axi_arready),
+            $sformatf("%s: handshake %0d aclk cycles after aresetn fell", what, n));
+      check(!s_axi_bvalid && !s_axi_rvalid,
+            $sformatf("%s: bvalid %b rvalid %b %0d aclk cycles after aresetn fell", what, s_axi_bvalid, s_axi_rvalid, n));
+      if (n == 8) begin
+        @(posedge aclk);
+        #((period_ps / 4) * 1ps);
+        aresetn = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic run_axi_reset_valid();
+    bring_up();
+
+    // Register writes
+    wr(TOP_BASE + TOP_SCRATCH, 32'h0000_1000);
+    withdraw_by_axi_reset(1, TOP_BASE + TOP_SCRATCH, 32'h0000_BAD0, "write to SCRATCH");
+    rd_check(TOP_BASE + TOP_SCRATCH, 32'h0000_1000, "SCRATCH after a write withdrawn by aresetn");
+    wr(CAP_BASE + C_HOLDOFF, 32'h0000_0100);
+    withdraw_by_axi_reset(1, CAP_BASE + C_HOLDOFF, 32'h0000_BAD0, "write to HOLDOFF");
+    rd_check(CAP_BASE + C_HOLDOFF, 32'h0000_0100, "HOLDOFF after a write withdrawn by aresetn");
+
+    // Readout fetch
+    wr(CAP_BASE + C_POST_ROWS, 32'd4);
+    wr(CAP_BASE + C_CMD, CMD_ARM);
+    quiet_tone(300, 30);
+    wait_cycles(60);
+    force_window = 1;
+    wr(CAP_BASE + C_CMD, CMD_FORCE);
+    wait_cycles(40);
+    force_window = 0;
+    check(force_seen == 1, "forced trigger not seen");
+    wr(TOP_BASE + TOP_READOUT_ROW, 32'h0);
+    rd_check(TOP_BASE + TOP_READOUT_STATUS, 32'h0, "READOUT_STATUS after READOUT_ROW was written");
+    withdraw_by_axi_reset(0, TOP_BASE + TOP_READOUT_DATA, 32'h0, "read of READOUT_DATA[0]");
+    rd_check(TOP_BASE + TOP_READOUT_STATUS, 32'h0, "READOUT_STATUS after a read withdrawn by aresetn");
+    check_readout(0, 20, "row read after the withdrawn read");
+    check(m_sync, "model lost step through the AXI resets");
+  endtask
+
 
   // RUNS
   // Each run is a process of its own, which keeps every generated function small enough to compile
   // quickly.
-  string run_names [11] = '{"workload", "analyzer_math", "coef_reload", "events", "sequencer", "log", "ring", "axi", "reset_core", "reset_axi", "reset_both"};
+  string run_names [13] = '{"workload", "analyzer_math", "coef_reload", "events", "sequencer", "log", "ring", "axi", "reset_core", "reset_axi",
+                            "reset_both", "axi_reset_valid", "sync_window_end"};
   int    test_id = -2;
   bit    test_done = 0;
 
@@ -3829,6 +3974,18 @@ module pangolin_tb;
   initial begin
     wait (test_id == 10);
     run_reset_both();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 11);
+    run_axi_reset_valid();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 12);
+    run_sync_window_end();
     test_done = 1;
   end
 
