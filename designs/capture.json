@@ -44,9 +44,7 @@
       "+test=axi +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_axi +seed=10",
-      "+test=reset_both +seed=11",
-      "+test=axi_reset_valid +seed=12",
-      "+test=sync_window_end +seed=13"
+      "+test=reset_both +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

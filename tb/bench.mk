@@ -17,9 +17,7 @@ BENCH_RUNS := "+test=workload +seed=1" \
               "+test=axi +seed=8" \
               "+test=reset_core +seed=9" \
               "+test=reset_axi +seed=10" \
-              "+test=reset_both +seed=11" \
-              "+test=axi_reset_valid +seed=12" \
-              "+test=sync_window_end +seed=13"
+              "+test=reset_both +seed=11"
 
 $(BENCH_DIR)/simv: $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)

@@ -3920,6 +3920,7 @@ module pangolin_tb;
   initial begin
     wait (test_id == 1);
     run_analyzer_math();
+    run_sync_window_end();
     test_done = 1;
   end
 
@@ -3968,6 +3969,7 @@ module pangolin_tb;
   initial begin
     wait (test_id == 9);
     run_reset_axi();
+    run_axi_reset_valid();
     test_done = 1;
   end
 
