@@ -14,10 +14,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # Every scan flop takes SI, so their SE pins are held at 1. The scan_en port
 # is not held: with the kit's clock gate model, OpenSTA passes no clock
 # through a gate whose SE is a constant 1, and every gated register would be
-# left untimed. The gates' SE pins are timed from scan_en as an input below.
-# scan_en stays high through the whole shift, so its paths get no hold check.
+# left untimed. The gates' SE pins are timed from scan_en as an input below,
+# for setup and hold like every other input.
 set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-set_false_path -hold -from [get_ports scan_en]
 
 # INTERFACE BUDGETS
 # In shift every port gives the outside 40% of the period, as the top's own

@@ -26,10 +26,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # The scan flops' SE pins are held at 1. The scan_en port is not held: with
 # the kit's clock gate model, OpenSTA passes no clock through a gate whose SE
 # is a constant 1, and every gated register would be left untimed. The
-# gates' SE pins are timed from scan_en as a clk input below. scan_en stays
-# high through the whole shift, so its paths get no hold check.
+# gates' SE pins are timed from scan_en as a clk input below, for setup and
+# hold like every other input.
 set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-set_false_path -hold -from [get_ports scan_en]
 
 # DERATES
 # Every instance at this level has a view per corner, so none takes the 10%
