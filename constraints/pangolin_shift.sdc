@@ -27,8 +27,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # the kit's clock gate model, OpenSTA passes no clock through a gate whose SE
 # is a constant 1, and every gated register would be left untimed. The
 # gates' SE pins are timed from scan_en as a clk input below, for setup and
-# hold like every other input.
-set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+# hold like every other input. The top's chains are stitched after global
+# placement, so its synthesized netlist has no SE pin to hold.
+set scan_enables [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+}
 
 # DERATES
 # Every instance at this level has a view per corner, so none takes the 10%
