@@ -115,7 +115,7 @@ Every port budget counts from one clock reference: at each corner, the register 
      - ``capture_data_q[162]`` (2.8 ps off)
      - 371.7 ps
 
-In scan shift fewer registers are clocked (2,368 on ``clk``, 13 on ``aclk``), and the shift SDC's reference lies up to 9.3 ps earlier (``clk`` 639.7 ps at SS). The 1.0 GHz revision keeps the base's clock tree, and its figures were not measured in r20. The top of r20 does not sign off (see the README), so these figures describe the database under work, not a release.
+In scan shift every register is clocked, as in the functional mode: the shift SDC holds the scan flops' SE pins and times ``scan_en`` into the clock gates, so the top's 2,827 ``clk`` and 96 ``aclk`` registers all enter the mean (``make register-clocks``, r23), and flat timing of r23's top names the same reference register in both modes at every corner. ``scan_en`` takes the 2,000 ps shift budget of the table above for setup and a minimum of 0 for hold, like the other test inputs. The 1.0 GHz revision keeps the base's clock tree, and its figures were not measured in r20. The top of r20 does not sign off (see the README), so these figures describe the database under work, not a release.
 
 Resets
 ------

@@ -491,10 +491,77 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      -
      -
 
+   * - r23
+     - 68c1558
+     - analyzer
+     - rebuilt with the window repair, shift constraints of 96b4c2e: SIGNOFF OPEN (clock pin slew at TT, 3 pins at 64.3 ps)
+     - +28.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 6,034 (4,244 cells, 1,790 SRAM)
+     - 54.37%
+   * - r23
+     - 68c1558
+     - analyzer, 1.0 GHz
+     - ECO round that keeps its wires (2 swaps, 0 nets routed): SIGNOFF OPEN (the base's clock pin slew, VDD drop 0.821%)
+     - +4.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 6,034
+     - 54.37%
+   * - r23
+     - 68c1558
+     - capture
+     - rebuilt, one closing round, shift constraints of 96b4c2e: SIGNOFF PASS
+     - +32.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,066 (2,936 cells, 9,129 SRAM)
+     - 51.86%
+   * - r23
+     - 68c1558
+     - capture, 1.0 GHz
+     - ECO round that keeps its wires (4 swaps, 0 nets routed): SIGNOFF PASS
+     - +16.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,066
+     - 51.86%
+   * - r23
+     - 68c1558
+     - pangolin
+     - flow's final database, second closing round stopped (RSZ-0074): SIGNOFF FAIL before its pending rows (setup, hold, partition pin slew, port skew, record)
+     - -67.5
+     - -540.9
+     - -11.7
+     - 0
+     - 0
+     - 95,848 (2,413 own cells)
+     -
+   * - r23
+     - 68c1558
+     - pangolin, flat
+     - flat timing of the same database, every register clocked in shift
+     - -86.9
+     - -566.5
+     - func -11.7, shift -11.7
+     -
+     -
+     -
+     -
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 963a448, the last commit that changed ``rtl/``. The first routed runs (r06, r07) called for no RTL change: their misses are in the clock trees, hold repair, buffering and outlines. A later RTL change needs a reason from a report, a review or a failing test, and is recorded here.
+The RTL is frozen at commit 963a448, the last commit that changed ``rtl/``. The first routed runs (r06, r07) called for no RTL change: their misses are in the clock trees, hold repair, buffering and outlines. A later RTL change needs a reason from a report, a review or a failing test, and is recorded here. r23 changed ``rtl/`` at 68c1558 for two faults that failing tests showed: the AXI slave carried out a transfer whose valids fell before its readies rose (``aresetn`` while the valids wait), and the analyzer's window counter left out the sample of the ``sync_start`` cycle, so a window whose last sample met ``sync_start`` gave no result (``runs/r23_handshake_window_shift.rst``).
 
 Records
 -------
@@ -521,3 +588,4 @@ Records
 - r20_handoff_readback.rst: the clock prune, ECO rounds that keep their wires and the attempts to route only the changed nets of a closing round, one port budget reference, the hand-off read back, the partitions rebuilt and three closing rounds of the top.
 - r21_slew_range_models.rst: the late south tap brought back, the shift reference, models over a slew range, the top's second closing round and hold buffers at the loads, and the models' missing derates.
 - r22_derated_models.rst: the models' derates folded into their setup and hold values, the top rebuilt on them (flat timing passes on the base), the leaves with far registers and the hold cells in the top's electrical repair, the top's 1.0 GHz round routed whole.
+- r23_handshake_window_shift.rst: the AXI handshake at ``aresetn``, ``sync_start`` at a window's last sample and shift constraints that clock every register; every level laid out again, the top's second closing round stopped.

@@ -63,3 +63,5 @@ Trial b: the closing rounds again (7388445 and after)
 -----------------------------------------------------
 
 Trial b runs the top's closing rounds again on trial a's routed flow database, with two changes read from trial a's failures: the first round's clock step gives the registers of a leaf that stand more than 30 um from its buffer a copy of the buffer on the same input net, at their centroid, and moves a leaf buffer that has no register near it onto them (``flow/pangolin/close_clock.tcl``; on trial a's tree: the west leaf's two far registers, and one north leaf buffer moved onto its six registers); and the top's rounds bar the hold cells (``HB*``) from their electrical and setup repairs and give them back for hold repair (``ECO_REPAIR_BAR``, ``eco/eco.tcl``). Its first start stopped in the first round with DPL-0006: the round locked every cell of unchanged width around detailed placement, so the moved north leaf buffer stayed off the sites; a cell whose place differs from the start's is now legalized with the new cells.
+
+Trial b did not finish: the machine's build folder was lost while its second closing round ran, and no figure of it was kept. r23 laid out every level again from synthesis with trial b's flow (``runs/r23_handshake_window_shift.rst``).

@@ -6,18 +6,18 @@ analyzer,bench_samples_per_cycle,8
 analyzer,bench_stim_latency_cycles,2
 analyzer,bench_traffic_end_ns,40282
 analyzer,bench_traffic_start_ns,32948
-analyzer,cell_area_um2,4258.31
+analyzer,cell_area_um2,4243.87
 analyzer,core_area_um2,11175.6
 analyzer,die_area_um2,11639.8
 analyzer,excepted_endpoints,0
 analyzer,exceptions,2
-analyzer,hold_slack_ns,0.00967
+analyzer,hold_slack_ns,0.010506
 analyzer,period_ns,1.04167
-analyzer,power_mw,21.2787
-analyzer,setup_slack_ns,0.02057
-analyzer,synth_cells,25994
-analyzer,timed_endpoints,16228
-analyzer,wire_length_um,159096
+analyzer,power_mw,21.3084
+analyzer,setup_slack_ns,0.028878
+analyzer,synth_cells,26013
+analyzer,timed_endpoints,16260
+analyzer,wire_length_um,158173
 analyzer_eco,bench_cycles,39266
 analyzer_eco,bench_event_latency_cycles,9
 analyzer_eco,bench_ring_bits_per_cycle,384
@@ -25,19 +25,19 @@ analyzer_eco,bench_samples_per_cycle,8
 analyzer_eco,bench_stim_latency_cycles,2
 analyzer_eco,bench_traffic_end_ns,38658
 analyzer_eco,bench_traffic_start_ns,31620
-analyzer_eco,cell_area_um2,4258.31
+analyzer_eco,cell_area_um2,4243.87
 analyzer_eco,core_area_um2,11175.6
 analyzer_eco,die_area_um2,11639.8
-analyzer_eco,eco_touched_pct,0.0810263
+analyzer_eco,eco_touched_pct,0.00680156
 analyzer_eco,excepted_endpoints,0
 analyzer_eco,exceptions,2
-analyzer_eco,hold_slack_ns,0.00967
+analyzer_eco,hold_slack_ns,0.010506
 analyzer_eco,period_ns,1
-analyzer_eco,power_mw,21.9091
-analyzer_eco,setup_slack_ns,0.01616
-analyzer_eco,synth_cells,25994
-analyzer_eco,timed_endpoints,16228
-analyzer_eco,wire_length_um,159096
+analyzer_eco,power_mw,21.9396
+analyzer_eco,setup_slack_ns,0.004942
+analyzer_eco,synth_cells,26013
+analyzer_eco,timed_endpoints,16260
+analyzer_eco,wire_length_um,158173
 capture,bench_cycles,39266
 capture,bench_event_latency_cycles,9
 capture,bench_ring_bits_per_cycle,384
@@ -55,7 +55,7 @@ capture,period_ns,1.04167
 capture,power_mw,63.0732
 capture,setup_slack_ns,0.03218
 capture,synth_cells,15657
-capture,timed_endpoints,17500
+capture,timed_endpoints,17552
 capture,wire_length_um,197065
 capture_eco,bench_cycles,39266
 capture_eco,bench_event_latency_cycles,9
@@ -75,7 +75,7 @@ capture_eco,period_ns,1
 capture_eco,power_mw,64.0035
 capture_eco,setup_slack_ns,0.016005
 capture_eco,synth_cells,15657
-capture_eco,timed_endpoints,17500
+capture_eco,timed_endpoints,17552
 capture_eco,wire_length_um,197065
 pangolin,bench_cycles,39266
 pangolin,bench_event_latency_cycles,9
