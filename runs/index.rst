@@ -538,7 +538,7 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
    * - r23
      - 68c1558
      - pangolin
-     - flow's final database, second closing round stopped (RSZ-0074): SIGNOFF FAIL before its pending rows (setup, hold, partition pin slew, port skew, record)
+     - flow's final database, second closing round stopped (RSZ-0074): SIGNOFF OPEN with its pending rows (setup, hold, partition pin slew, port skew, record)
      - -67.5
      - -540.9
      - -11.7

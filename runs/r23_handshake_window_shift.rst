@@ -84,6 +84,8 @@ The analyzer's open items, from its report:
          fail slew/func/TT: 64.285 ps (at most 60), u_tone.tone_i[1]$_SDFF_PN0_/CLK; 3 of 3795 pins over
    analyzer_eco  ir  drop/VDD: 0.82086 % (at most 0.8), 5.75 mV at clksram_0 (83.295, 105.57)
 
+Our checks on both partitions: ``make clocks-analyzer`` passes (996 clock cells, none without load, register skew 45.8 ps at SS), ``make clocks-capture`` fails as in r20 (register skew 71.0 ps at SS against our 60 ps, 1,162 clock cells, none without load), utilization 54.37% and 51.86% and SLVT 0.2% and 0.3% pass, and ``make check-LEVEL`` passes on both final databases.
+
 The three clock pins hang on one BUFx12 leaf (``clkbuf_2_2_0_u_tone.output_clk``, 9 loads, 18.9 fF of wire) whose other six registers see 28 to 29 ps at TT: they stand far out on its wire. The top uses a copy of the leaf buffer for such registers in its closing round; the analyzer has none, and no change was tried, since any change to the analyzer renews the views on which the top was built. The drop is at the SRAM domain's clock buffer by the north edge; the base reads 0.788% there (r20: 0.69%). Both items are in ``signoff/pending``.
 
 Top
@@ -107,7 +109,7 @@ In the flow's netlist ``net363`` joins the buffer ``input364``, itself driven by
    FAIL  clocks  port_skew/func/SS/clk: 0.064312 ns (at most 0.052084), west_data_q[12]; 141 of 1843 port registers over
    SIGNOFF FAIL pangolin (not signed off): 25 passed; failed: slack, clocks, electrical, record; open: levels
 
-IR 1.54% and 1.55% against 1.7%, 162.9 mW, DRC, LVS, equivalence, gate-level, bench and mutants pass. Flat timing of the same top (``make flat-timing``): func -86.9 ps setup at SS and -11.7 ps hold at FF, shift passes setup at every corner (+661.8 ps at SS) and misses hold by the same -11.7 ps at FF; in shift each corner names the same reference register as in func (at SS ``u_reg_bridge.edge_readout_rdata_q[15]``, mean of the 2,827 ``clk`` registers 654.5 ps). These misses are the ones that the closing rounds exist to repair; they stand in ``signoff/pending`` with the router's stop.
+IR 1.54% and 1.55% against 1.7%, 162.9 mW, DRC, LVS, equivalence, gate-level, bench and mutants pass. Flat timing of the same top (``make flat-timing``): func -86.9 ps setup at SS and -11.7 ps hold at FF, shift passes setup at every corner (+661.8 ps at SS) and misses hold by the same -11.7 ps at FF; in shift each corner names the same reference register as in func (at SS ``u_reg_bridge.edge_readout_rdata_q[15]``, mean of the 2,827 ``clk`` registers 654.5 ps). These misses are the ones that the closing rounds exist to repair; they stand in ``signoff/pending`` with the router's stop, and the same run repeated with those rows gave ``SIGNOFF OPEN pangolin (not signed off): 25 passed; open: slack, clocks, electrical, levels, record``.
 
 Not run
 -------

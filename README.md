@@ -23,10 +23,10 @@ The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), an
 | capture | base, 960 MHz | SIGNOFF PASS | +32.2 ps | +7.3 ps | |
 | analyzer | 1.0 GHz | SIGNOFF OPEN | +4.9 ps | +10.5 ps | the base's clock pin slew; VDD drop 0.821% against 0.8% |
 | capture | 1.0 GHz | SIGNOFF PASS | +16.0 ps | +7.3 ps | |
-| pangolin | base, 960 MHz | not signed off | -67.5 ps | -11.7 ps (FF) | the second closing round stopped (below) |
+| pangolin | base, 960 MHz | SIGNOFF OPEN, on the database before its closing rounds | -67.5 ps | -11.7 ps (FF) | the second closing round stopped (below) |
 | pangolin | 1.0 GHz | not run | | | |
 
-The top's second closing round stopped in its electrical repair on a router error (`RSZ-0074 Failed to build tree from global routes for pin 'input364/Y' and net 'net363'`), and its first round had left setup at -56.1 ps at SS (`scan_in[3]` into analyzer 0, and sample inputs behind hold buffers). Sign-off of the top's flow database, before its closing rounds, misses setup (-67.5 ps at SS, 28 endpoints), hold (-11.7 ps at FF in both modes, 3 endpoints), the partition pins' slew on the scan links (28 pins, up to 296.6 ps at SS) and port register skew (64.3 ps against 52.1 ps), which are what the closing rounds repair; IR (1.54%), DRC, LVS, equivalence and the other checks pass, and shift is timed on every register. The top's 1.0 GHz round, the hand-off of both revisions and their read-back were not run on r23. Each open item stands in `signoff/pending` with its figure.
+The top's second closing round stopped in its electrical repair on a router error (`RSZ-0074 Failed to build tree from global routes for pin 'input364/Y' and net 'net363'`), and its first round had left setup at -56.1 ps at SS (`scan_in[3]` into analyzer 0, and sample inputs behind hold buffers). Sign-off of the top's flow database, before its closing rounds, misses setup (-67.5 ps at SS, 28 endpoints), hold (-11.7 ps at FF in both modes, 3 endpoints), the partition pins' slew on the scan links (28 pins, up to 296.6 ps at SS) and port register skew (64.3 ps against 52.1 ps), which are what the closing rounds repair (SIGNOFF OPEN with them in `signoff/pending`); IR (1.54%), DRC, LVS, equivalence and the other checks pass, and shift is timed on every register. The top's 1.0 GHz round, the hand-off of both revisions and their read-back were not run on r23. Each open item stands in `signoff/pending` with its figure.
 
 Open:
 - the top of r23: its closing rounds, sign-off in both revisions, the hand-offs and their read-back (above);
