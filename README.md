@@ -31,7 +31,7 @@ The top's second closing round stopped in its electrical repair on a router erro
 Open:
 - the top of r23: its closing rounds, sign-off in both revisions, the hand-offs and their read-back (above);
 - the analyzer's clock pin slew at TT and its 1.0 GHz revision's VDD drop (above);
-- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20), and over all levels 73.1 ps (r22); aclk's mean 28.2 ps before clk's at FF against our 20 ps (r22); not measured on r23, whose top is unfinished;
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 73.1 ps (r22); aclk's mean 28.2 ps before clk's at FF against our 20 ps (r22); neither measured over all levels on r23, whose top is unfinished;
 - the mean clock latency at the top, about 650 ps at SS, against the plan's aim of well under 500 ps;
 - the closing rounds, and the top's 1.0 GHz round, route the whole block again once a net changes (row `close-route`).
 
