@@ -46,14 +46,14 @@ early: place-analyzer check-analyzer vt-analyzer place-capture check-capture vt-
 ci: lock model cases function early
 
 # LAYOUT
-# Each partition goes to GDS and then writes its views from its final
-# database, one corner a session; the capture ends with a closing round on
-# its routed, extracted database first (flow/flow.mk). The top waits for both
-# partitions' views and ends with its closing round. With make -j3 the
-# partitions build side by side.
+# Each partition goes to GDS, ends with a closing round on its routed,
+# extracted database (flow/flow.mk) and then writes its views from its final
+# database, one corner a session. The top waits for both partitions' views
+# and ends with its closing rounds. With make -j3 the partitions build side
+# by side.
 .PHONY: layout layout-analyzer layout-capture layout-pangolin
 layout-analyzer:
-	$(MAKE) final-analyzer
+	$(MAKE) close-analyzer
 	$(MAKE) views-analyzer VIEW_STAGE=final
 
 layout-capture:
@@ -165,7 +165,8 @@ OWN_CHECKS := power-sources scan xcheck formal flat-timing \
   utilization-analyzer utilization-capture \
   vt-analyzer vt-capture vt-pangolin \
   clocks-analyzer clocks-capture clocks-pangolin \
-  check-analyzer check-capture check-pangolin register-clocks register-clocks-bad
+  check-analyzer check-capture check-pangolin register-clocks register-clocks-bad \
+  scan-inputs scan-inputs-bad
 ECO_CHECKS := $(foreach level,$(LEVELS),eco-count-$(level) eco-vt-$(level)) flat-timing-eco
 HANDOFF_CHECKS := handoff-check-base handoff-check-eco handoff-check-bad
 ALL_CHECKS := $(OWN_CHECKS) $(ECO_CHECKS) $(HANDOFF_CHECKS)

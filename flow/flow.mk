@@ -7,7 +7,8 @@ RESULTS := $(BUILD)/results/asap7/$(LEVEL)/base
 # pinned: the partitions build side by side at six threads each, the top at
 # eight, and the closing rounds at twelve.
 NUM_CORES ?= $(if $(filter pangolin,$(LEVEL)),8,6)
-CLOSE_CORES ?= 12
+# The analyzer's closing round runs at four, beside the capture's flow.
+CLOSE_CORES ?= $(if $(filter analyzer,$(LEVEL)),4,12)
 
 # The platform assigns DONT_USE_CELLS with '=', so only the command line can
 # change it. DFFHQx4 has no scan twin, and the scan flops stay free for sizing.
@@ -101,7 +102,7 @@ CLOSE_BUILD = $(BUILD)/close
 # sign-off then took (capture_data_q[318]), and the stimulus inputs that the
 # round had left at -4.5 ps missed hold by 17.3 ps in flat timing at SS. The
 # second round reads the constraints on the rebalanced tree and repairs
-# against the register that sign-off takes. The capture keeps one round.
+# against the register that sign-off takes. The partitions keep one round.
 CLOSE_ROUNDS ?= $(if $(filter pangolin,$(LEVEL)),2,1)
 CLOSE_CLOCK_ROUND = 1
 # The rounds repair hold in the functional mode alone, 10 ps past zero. At
@@ -109,19 +110,24 @@ CLOSE_CLOCK_ROUND = 1
 # its instances) and stopped (RSZ-0060, r20).
 CLOSE_HOLD_MARGIN ?= 10
 CLOSE_BUFFER_PERCENT ?= 5
-CLOSE_CLOCK_TCL = $(wildcard $(ROOT)/flow/$(LEVEL)/close_clock.tcl)
+# The analyzer's round takes the capture's clock step, which gives the far
+# registers of a leaf a copy of its driver where their clock pins pass 62 ps
+# at SS on the extracted parasitics. Without a round (r23), three tone result
+# registers on the BUFx12 leaf clkbuf_2_2_0_u_tone.output_clk reached 64.3 ps
+# at TT in sign-off against 60 ps, where the leaf's other six saw 28 to 29 ps.
+CLOSE_CLOCK_TCL = $(wildcard $(ROOT)/flow/$(if $(filter analyzer,$(LEVEL)),capture,$(LEVEL))/close_clock.tcl)
 CLOSE_SDC = $(wildcard $(ROOT)/flow/$(LEVEL)/close.sdc)
 CLOSE_LAST = $(CLOSE_BUILD)/round_$(CLOSE_ROUNDS)/results/asap7/$(LEVEL)/base
 ORFS_CLOSE = cd $(ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk NUM_CORES=$(CLOSE_CORES) \
   DONT_USE_CELLS='$(LATE_DONT_USE)'
 
-# A stamp of the routed database, the rounds' scripts and settings, and the
-# partitions' timing models that the top reads lets a later call reuse the
-# rounds' results when none of them changed.
+# A stamp of the routed database, the rounds' scripts, constraints and
+# settings, and the partitions' timing models that the top reads lets a later
+# call reuse the rounds' results when none of them changed.
 CLOSE_VIEWS = $(if $(filter pangolin,$(LEVEL)),$(sort $(wildcard $(ROOT)/build/analyzer/views/*.lib $(ROOT)/build/capture/views/*.lib)))
 CLOSE_STAMP = cat $(RESULTS)/6_final.odb $(ROOT)/eco/eco.tcl $(CLOSE_CLOCK_TCL) $(CLOSE_SDC) $(ROOT)/flow/common/balance_clock.tcl \
-  $(CLOSE_VIEWS) | sha1sum | cut -c1-40
+  $(ROOT)/flow/$(LEVEL)/flow.sdc $(ROOT)/constraints/$(LEVEL)_func.sdc $(CLOSE_VIEWS) | sha1sum | cut -c1-40
 # Hold buffers on paths that miss setup are taken out first where their
 # endpoint's hold slack allows, each counted at 60 ps (eco/eco.tcl).
 # At the top, endpoints that the resizer's hold repair leaves under the

@@ -49,6 +49,18 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and each passes a two-stage synchronizer in its own domain"
 
+# The functional constraints check no setup from scan_in (constraints/
+# pangolin_func.sdc), so sign-off takes the chain inputs as asynchronous in
+# that mode. They are not read there: make scan-inputs fails unless every
+# endpoint that a scan_in port reaches is the SI pin of a scan flop whose SE
+# pin is at 0 in the functional mode.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_analyzer_*.scan_in", "u_capture.scan_in"]
+modes = ["func"]
+reason = "chain inputs, read only in scan shift: in the functional mode scan_en holds every scan flop's SE pin at 0, so no flop stores the value at its SI pin (make scan-inputs)"
+
 # Shift only moves the scan chains, and sign-off searches no crossing in it,
 # so the reset pins' direct path in test mode needs no entry.
 
