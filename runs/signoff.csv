@@ -84,19 +84,19 @@ pangolin,bench_samples_per_cycle,8
 pangolin,bench_stim_latency_cycles,2
 pangolin,bench_traffic_end_ns,40282
 pangolin,bench_traffic_start_ns,32948
-pangolin,cell_area_um2,2230.36
+pangolin,cell_area_um2,2469.3
 pangolin,core_area_um2,94433.6
 pangolin,die_area_um2,95848.2
-pangolin,excepted_endpoints,50
-pangolin,exceptions,12
-pangolin,hold_slack_ns,5.7e-05
+pangolin,excepted_endpoints,74
+pangolin,exceptions,13
+pangolin,hold_slack_ns,0.010385
 pangolin,max_delays_ns,8.125
 pangolin,period_ns,1.04167
-pangolin,power_mw,162.69
-pangolin,setup_slack_ns,0.046803
-pangolin,synth_cells,6395
-pangolin,timed_endpoints,15440
-pangolin,wire_length_um,535768
+pangolin,power_mw,162.94
+pangolin,setup_slack_ns,0.007473
+pangolin,synth_cells,6353
+pangolin,timed_endpoints,15430
+pangolin,wire_length_um,541063
 pangolin_eco,bench_cycles,39266
 pangolin_eco,bench_event_latency_cycles,9
 pangolin_eco,bench_ring_bits_per_cycle,384
