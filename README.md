@@ -15,24 +15,27 @@ Since release 1.0 the RTL has changed in two places and the shift constraints in
 - the sample of the cycle in which `sync_start` takes effect belongs to the window in progress, so a window whose last sample meets `sync_start` still closes and gives its `tone_valid`;
 - the shift constraints of every level hold the scan flops' SE pins at 1 and time `scan_en` into the clock gates as an input, so every register is clocked in shift (all 21,803 over the block, `make register-clocks`); before, the held `scan_en` stopped the active clock edge at every gate and 9,538 registers were timed by nothing in shift.
 
-The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), and each check fails on the RTL before them. Every level was laid out again from synthesis on the flow of the r22 work (r23, RTL of 68c1558):
+The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), and each check fails on the RTL before them. Every level was laid out again from synthesis for them (r23, RTL of 68c1558, `runs/r23_handshake_window_shift.rst`). r24 (`runs/r24_closing_rounds_scan_inputs.rst`) took r23's flow databases through the closing rounds again: the analyzer now ends with one closing round, which gave three far tone registers a copy of their clock leaf's driver; the top's rounds turn a surplus hold buffer into a `BUFx2` instead of taking it out, which had left a joined net without its global route and stopped r23's second round; and the top's functional constraints check no setup from `scan_in`, whose values no register stores while `scan_en` is at 0 (`make scan-inputs`).
 
 | level | revision | sign-off | setup WNS | hold WNS | open |
 |---|---|---|---|---|---|
-| analyzer | base, 960 MHz | SIGNOFF OPEN | +28.9 ps | +10.5 ps | clock pin slew at TT, 3 pins at 64.3 ps |
-| capture | base, 960 MHz | SIGNOFF PASS | +32.2 ps | +7.3 ps | |
-| analyzer | 1.0 GHz | SIGNOFF OPEN | +4.9 ps | +10.5 ps | the base's clock pin slew; VDD drop 0.821% against 0.8% |
-| capture | 1.0 GHz | SIGNOFF PASS | +16.0 ps | +7.3 ps | |
-| pangolin | base, 960 MHz | SIGNOFF OPEN, on the database before its closing rounds | -67.5 ps | -11.7 ps (FF) | the second closing round stopped (below) |
-| pangolin | 1.0 GHz | not run | | | |
+| analyzer | base, 960 MHz | SIGNOFF PASS (r24) | +28.5 ps | +10.8 ps | |
+| capture | base, 960 MHz | SIGNOFF PASS (r23) | +32.2 ps | +7.3 ps | |
+| pangolin | base, 960 MHz | SIGNOFF PASS (r24) | +7.5 ps | +10.4 ps | |
+| analyzer | 1.0 GHz | SIGNOFF OPEN (r24) | +4.5 ps | +10.8 ps | VDD drop 0.821% against 0.8% |
+| capture | 1.0 GHz | SIGNOFF PASS (r23) | +16.0 ps | +7.3 ps | |
+| pangolin | 1.0 GHz | ECO_TOP_VERDICT | ECO_TOP_SETUP | ECO_TOP_HOLD | the analyzer's 1.0 GHz revision is open |
 
-The top's second closing round stopped in its electrical repair on a router error (`RSZ-0074 Failed to build tree from global routes for pin 'input364/Y' and net 'net363'`), and its first round had left setup at -56.1 ps at SS (`scan_in[3]` into analyzer 0, and sample inputs behind hold buffers). Sign-off of the top's flow database, before its closing rounds, misses setup (-67.5 ps at SS, 28 endpoints), hold (-11.7 ps at FF in both modes, 3 endpoints), the partition pins' slew on the scan links (28 pins, up to 296.6 ps at SS) and port register skew (64.3 ps against 52.1 ps), which are what the closing rounds repair (SIGNOFF OPEN with them in `signoff/pending`); IR (1.54%), DRC, LVS, equivalence and the other checks pass, and shift is timed on every register. The top's 1.0 GHz round, the hand-off of both revisions and their read-back were not run on r23. Each open item stands in `signoff/pending` with its figure.
+Release 1.0's `make signoff` also runs our own checks and the hand-off read-backs, and on r24 three of them fail (each a row in `signoff/pending`):
+- flat timing across the levels misses setup at SS on one path in both revisions, u_analyzer_2's `u_tone.tone_i[12]` (the end of chain 11) to `scan_out[11]`: -10.0 ps on the base and -3.8 ps at 1.0 GHz, where the top's sign-off through the analyzer's model gives +12.5 ps on the base; the model takes the analyzer's `BUFx2` output buffer, which drives 18.4 fF of the top's wire, as 22.5 ps faster than the flat path. Hold and shift pass at every corner in both revisions;
+- the hand-off read-back of both revisions: the top's slow model asks hold at `stim_in[344]` 0.4 ps past the reference register's early clock arrival; every other input meets it by at least 28.9 ps at every corner, and the layout, chain and timing read-backs pass;
+- register skew over all levels (below).
 
 Open:
-- the top of r23: its closing rounds, sign-off in both revisions, the hand-offs and their read-back (above);
-- the analyzer's clock pin slew at TT and its 1.0 GHz revision's VDD drop (above);
-- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 73.1 ps (r22); aclk's mean 28.2 ps before clk's at FF against our 20 ps (r22); neither measured over all levels on r23, whose top is unfinished;
-- the mean clock latency at the top, about 650 ps at SS, against the plan's aim of well under 500 ps;
+- the analyzer's 1.0 GHz VDD drop: the code map's register file takes both its clocks from two `BUFx4` buffers side by side by its clock pins; moving one changes the base;
+- the two misses above;
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 71.1 ps at SS and 82.0 ps at FF, with aclk's mean 22.9 ps before clk's at FF against our 20 ps (r24);
+- the mean clock latency at the top, about 650 ps at SS (644 ps over all levels' registers on r24), against the plan's aim of well under 500 ps;
 - the closing rounds, and the top's 1.0 GHz round, route the whole block again once a net changes (row `close-route`).
 
 Closed:
