@@ -557,6 +557,72 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      -
      -
      -
+   * - r24
+     - 08de978
+     - analyzer
+     - r23's routed database and one closing round with the capture's clock step (a copy of the tone leaf's driver): SIGNOFF PASS
+     - +28.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 6,034 (4,244 cells, 1,790 SRAM)
+     - 54.37%
+   * - r24
+     - 08de978
+     - analyzer, 1.0 GHz
+     - ECO round that keeps its wires (2 swaps, 0 nets routed): SIGNOFF OPEN (VDD drop 0.821%)
+     - +4.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 6,034
+     - 54.37%
+   * - r24
+     - 08de978
+     - pangolin
+     - r23's flow database, two closing rounds on r24's analyzer views, no setup check from scan_in in func: SIGNOFF PASS, recorded
+     - +7.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 95,848 (2,469 own cells)
+     -
+   * - r24
+     - 08de978
+     - pangolin, 1.0 GHz
+     - ECO round routed whole (51 swaps): SIGNOFF OPEN (levels: analyzer_eco), recorded
+     - +13.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 95,848
+     -
+   * - r24
+     - 08de978
+     - pangolin, flat
+     - flat timing of the base, both modes, three corners
+     - -10.0
+     - -10.0
+     - func +7.5 (FF), shift +7.5 (FF)
+     -
+     -
+     -
+     -
+   * - r24
+     - 08de978
+     - pangolin, flat, 1.0 GHz
+     - flat timing of the 1.0 GHz revision
+     - -3.8
+     - -3.8
+     - func +7.5 (FF), shift +7.5 (FF)
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
@@ -589,3 +655,4 @@ Records
 - r21_slew_range_models.rst: the late south tap brought back, the shift reference, models over a slew range, the top's second closing round and hold buffers at the loads, and the models' missing derates.
 - r22_derated_models.rst: the models' derates folded into their setup and hold values, the top rebuilt on them (flat timing passes on the base), the leaves with far registers and the hold cells in the top's electrical repair, the top's 1.0 GHz round routed whole.
 - r23_handshake_window_shift.rst: the AXI handshake at ``aresetn``, ``sync_start`` at a window's last sample and shift constraints that clock every register; every level laid out again, the top's second closing round stopped.
+- r24_closing_rounds_scan_inputs.rst: the top's closing rounds to their end on r23's databases with surplus hold buffers kept as BUFx2, the analyzer's own closing round, no setup check from ``scan_in`` in the functional mode; analyzer and top signed off, the flat and hand-off misses read.

@@ -104,17 +104,17 @@ pangolin_eco,bench_samples_per_cycle,8
 pangolin_eco,bench_stim_latency_cycles,2
 pangolin_eco,bench_traffic_end_ns,38658
 pangolin_eco,bench_traffic_start_ns,31620
-pangolin_eco,cell_area_um2,2230.36
+pangolin_eco,cell_area_um2,2469.3
 pangolin_eco,core_area_um2,94433.6
 pangolin_eco,die_area_um2,95848.2
-pangolin_eco,eco_touched_pct,0
-pangolin_eco,excepted_endpoints,50
-pangolin_eco,exceptions,12
-pangolin_eco,hold_slack_ns,5.7e-05
+pangolin_eco,eco_touched_pct,0.287421
+pangolin_eco,excepted_endpoints,74
+pangolin_eco,exceptions,13
+pangolin_eco,hold_slack_ns,0.010369
 pangolin_eco,max_delays_ns,8
 pangolin_eco,period_ns,1
-pangolin_eco,power_mw,166.751
-pangolin_eco,setup_slack_ns,0.01298
-pangolin_eco,synth_cells,6395
-pangolin_eco,timed_endpoints,15440
-pangolin_eco,wire_length_um,535768
+pangolin_eco,power_mw,167.012
+pangolin_eco,setup_slack_ns,0.013399
+pangolin_eco,synth_cells,6353
+pangolin_eco,timed_endpoints,15430
+pangolin_eco,wire_length_um,541056

@@ -24,7 +24,7 @@ The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), an
 | pangolin | base, 960 MHz | SIGNOFF PASS (r24) | +7.5 ps | +10.4 ps | |
 | analyzer | 1.0 GHz | SIGNOFF OPEN (r24) | +4.5 ps | +10.8 ps | VDD drop 0.821% against 0.8% |
 | capture | 1.0 GHz | SIGNOFF PASS (r23) | +16.0 ps | +7.3 ps | |
-| pangolin | 1.0 GHz | ECO_TOP_VERDICT | ECO_TOP_SETUP | ECO_TOP_HOLD | the analyzer's 1.0 GHz revision is open |
+| pangolin | 1.0 GHz | SIGNOFF OPEN (r24), on levels alone | +13.4 ps | +10.4 ps | the analyzer's 1.0 GHz revision is open |
 
 Release 1.0's `make signoff` also runs our own checks and the hand-off read-backs, and on r24 three of them fail (each a row in `signoff/pending`):
 - flat timing across the levels misses setup at SS on one path in both revisions, u_analyzer_2's `u_tone.tone_i[12]` (the end of chain 11) to `scan_out[11]`: -10.0 ps on the base and -3.8 ps at 1.0 GHz, where the top's sign-off through the analyzer's model gives +12.5 ps on the base; the model takes the analyzer's `BUFx2` output buffer, which drives 18.4 fF of the top's wire, as 22.5 ps faster than the flat path. Hold and shift pass at every corner in both revisions;
@@ -35,18 +35,20 @@ Open:
 - the analyzer's 1.0 GHz VDD drop: the code map's register file takes both its clocks from two `BUFx4` buffers side by side by its clock pins; moving one changes the base;
 - the two misses above;
 - register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 71.1 ps at SS and 82.0 ps at FF, with aclk's mean 22.9 ps before clk's at FF against our 20 ps (r24);
-- the mean clock latency at the top, about 650 ps at SS (644 ps over all levels' registers on r24), against the plan's aim of well under 500 ps;
+- the mean clock latency at the top, 650.6 ps at SS on r24 (`make clocks-pangolin`), against the plan's aim of well under 500 ps;
 - the closing rounds, and the top's 1.0 GHz round, route the whole block again once a net changes (row `close-route`).
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels (see RTL freeze in `runs/index.rst` for the changes of r23), the testbench's eleven runs, coverage and the mutation check, passing at every level (`make function`, r23) and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
-- every check of sign-off on the capture in both revisions, and every check but the items above on the analyzer (r23);
-- the 1.0 GHz ECO rounds of both partitions on r23 (analyzer 1.0 GHz setup in the round's session +7.0 ps, capture +15.7 ps, threshold swaps alone, no net routed).
+- sign-off of every level of the base (analyzer and top r24, capture r23), and every check of the 1.0 GHz revision but the analyzer's VDD drop, which leaves the 1.0 GHz top open through its `levels` check (r24);
+- the 1.0 GHz ECO rounds: analyzer setup in the round's session +5.3 ps (2 swaps, no net routed, r24), capture +15.7 ps (4 swaps, r23), top +10.5 ps (51 swaps, routed whole, r24);
+- the hand-off of both revisions (r24): the layout, chain and timing read-backs pass, and every faulty copy of `make handoff-check-bad` fails on its own fault;
+- our checks on r24's databases: `make scan` on every level, `make register-clocks` and `make scan-inputs` (each with its bad input failing), `make clocks-analyzer`, `make check-LEVEL` and `make vt-LEVEL` on the analyzer and the top, `make eco-count-LEVEL` and `make eco-vt-LEVEL` on every level, `make utilization-analyzer` and `make power-sources`.
 
 ## Targets and results: base revision, 960 MHz
 
-The two tables give release 1.0's figures, each with its run. r23's figures are listed under Status.
+The two tables give release 1.0's figures, each with its run. r23's and r24's figures are listed under Status.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
