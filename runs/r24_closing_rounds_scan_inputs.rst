@@ -77,7 +77,7 @@ The first round's clock step gave back two delay buffers ahead of the south tap 
 Sign-off
 --------
 
-Each level's sign-off ran on this record's databases with ``signoff/pending`` of 007a032 (the rows of r23 that nothing failed under any more were taken out first, since sign-off fails on such a row). The capture's databases are r23's and unchanged; its two runs were repeated on this record's commit (below).
+Each level's sign-off ran on this record's databases with ``signoff/pending`` of 007a032 (the rows of r23 that nothing failed under any more were taken out first, since sign-off fails on such a row). The capture's databases are r23's and unchanged; its two runs were repeated with this record's configuration and gave r23's figures again.
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +101,13 @@ Each level's sign-off ran on this record's databases with ``signoff/pending`` of
      - 0.821% / 0.706%
      - 21.9 mW
    * - capture
-     - CAPTURE_VERDICT
+     - SIGNOFF PASS
      - +32.2 ps
      - +7.3 ps
      - 0.471% / 0.405%
      - 63.1 mW
    * - capture_eco
-     - CAPTURE_ECO_VERDICT
+     - SIGNOFF PASS
      - +16.0 ps
      - +7.3 ps
      - as the base
@@ -166,9 +166,9 @@ The path runs from analyzer 2's ``u_tone.tone_i[12]`` register, the end of chain
    north  581 ports, worst stim_in[344]           hold   601.3 ps, reference   600.9 ps, margin    -0.4 ps, 1 misses
    PASS handoff timing against the flat check (build/checks/flat)
 
-The same miss stands in the 1.0 GHz folder. Every other input of the top's slow model meets its hold with at least 33.1 ps, and ``stim_in[344]`` passes at TT (+10.0 ps) and FF (+15.2 ps). ``stim_in[344]`` reaches ``stim_stage1_q[344]`` through its input buffer alone (``input794``, ``BUFx2``); the top's session meets its hold with the rounds' 10 ps margin, but the model's hold value carries the OCV derate of the whole capturing clock path with no credit for the part that is common with the reference register, and asks about 20 ps more at this pin than the session. A hold margin at the input ports' registers in the top's closing rounds that counts the model's figure would close it; it was not tried in this run.
+The same miss stands in the 1.0 GHz folder. Every other input of the top's slow model meets its hold with at least 33.1 ps, and ``stim_in[344]`` passes at TT (+10.0 ps) and FF (+15.2 ps). ``stim_in[344]`` reaches ``stim_stage1_q[344]`` through its input buffer alone (``input794``, ``BUFx2``); the top's sign-off meets every hold with at least +10.4 ps, counting 8 ps of hold uncertainty that the read-back leaves out, so at this pin the model asks at least 18.8 ps more than the top's own session. The models' derate step counts each data pin's input from its clock's ideal edge, so that no part of the capturing clock path is common with the launch (``flow/pangolin/views.tcl``), which is the likely source; the difference was not measured pin by pin. A hold margin at the input ports' registers in the top's closing rounds that counts the model's figure would close it; it was not tried in this run.
 
 Not run
 -------
 
-Release 1.0's ``make signoff`` from a clean checkout was not run on this record: its own checks would fail on the three items above, and it lays out every level again from synthesis. ``make scan`` ran on the base netlists only; ``make xcheck`` and ``make formal`` read the RTL, which did not change in this record, and were not run in it.
+A CI dry run of 007a032 (``.ci/run`` on a clean clone with an empty HOME) passed in 28 minutes beside the capture's sign-off runs; later commits change the record, the README, the integration notes and ``signoff/pending``. Release 1.0's ``make signoff`` from a clean checkout was not run on this record: its own checks would fail on the three items above, and it lays out every level again from synthesis. ``make scan`` ran on the base netlists only; ``make xcheck`` and ``make formal`` read the RTL, which did not change in this record, and were not run in it.

@@ -20,10 +20,10 @@ The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), an
 | level | revision | sign-off | setup WNS | hold WNS | open |
 |---|---|---|---|---|---|
 | analyzer | base, 960 MHz | SIGNOFF PASS (r24) | +28.5 ps | +10.8 ps | |
-| capture | base, 960 MHz | SIGNOFF PASS (r23) | +32.2 ps | +7.3 ps | |
+| capture | base, 960 MHz | SIGNOFF PASS (r23, run again on r24) | +32.2 ps | +7.3 ps | |
 | pangolin | base, 960 MHz | SIGNOFF PASS (r24) | +7.5 ps | +10.4 ps | |
 | analyzer | 1.0 GHz | SIGNOFF OPEN (r24) | +4.5 ps | +10.8 ps | VDD drop 0.821% against 0.8% |
-| capture | 1.0 GHz | SIGNOFF PASS (r23) | +16.0 ps | +7.3 ps | |
+| capture | 1.0 GHz | SIGNOFF PASS (r23, run again on r24) | +16.0 ps | +7.3 ps | |
 | pangolin | 1.0 GHz | SIGNOFF OPEN (r24), on levels alone | +13.4 ps | +10.4 ps | the analyzer's 1.0 GHz revision is open |
 
 Release 1.0's `make signoff` also runs our own checks and the hand-off read-backs, and on r24 three of them fail (each a row in `signoff/pending`):
@@ -41,7 +41,7 @@ Open:
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels (see RTL freeze in `runs/index.rst` for the changes of r23), the testbench's eleven runs, coverage and the mutation check, passing at every level (`make function`, r23) and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
-- sign-off of every level of the base (analyzer and top r24, capture r23), and every check of the 1.0 GHz revision but the analyzer's VDD drop, which leaves the 1.0 GHz top open through its `levels` check (r24);
+- sign-off of every level of the base (analyzer and top r24, capture r23 and run again on r24), and every check of the 1.0 GHz revision but the analyzer's VDD drop, which leaves the 1.0 GHz top open through its `levels` check (r24);
 - the 1.0 GHz ECO rounds: analyzer setup in the round's session +5.3 ps (2 swaps, no net routed, r24), capture +15.7 ps (4 swaps, r23), top +10.5 ps (51 swaps, routed whole, r24);
 - the hand-off of both revisions (r24): the layout, chain and timing read-backs pass, and every faulty copy of `make handoff-check-bad` fails on its own fault;
 - our checks on r24's databases: `make scan` on every level, `make register-clocks` and `make scan-inputs` (each with its bad input failing), `make clocks-analyzer`, `make check-LEVEL` and `make vt-LEVEL` on the analyzer and the top, `make eco-count-LEVEL` and `make eco-vt-LEVEL` on every level, `make utilization-analyzer` and `make power-sources`.
@@ -107,7 +107,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     bash .ci/run
 
-which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, passed again on commit 8038bb8, passed in about 21 minutes on commit 3256e3d (the wider partition straps), in 22 minutes on commit 4ad2ddd (the top signed off), in 21 minutes on commit 63875ce (release 1.0), and in 22 minutes on commit 8710a88 (r23, with the machine loaded by r23's runs), each from a clean clone with an empty HOME.
+which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, passed again on commit 8038bb8, passed in about 21 minutes on commit 3256e3d (the wider partition straps), in 22 minutes on commit 4ad2ddd (the top signed off), in 21 minutes on commit 63875ce (release 1.0), in 22 minutes on commit 8710a88 (r23, with the machine loaded by r23's runs), and in 28 minutes on commit 007a032 (r24, beside r24's sign-off runs), each from a clean clone with an empty HOME.
 
 `make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and corner and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and, on the ECO revision, its change count, SLVT share and flat timing, reads both hand-off folders back (`make handoff-check-base`, `handoff-check-eco`, `handoff-check-bad`), and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. Each of our checks starts as soon as the layout that it reads is built and runs beside the sign-off runs, and the two revisions' top sign-offs run side by side, so the release is run as `make -j4 signoff SIGNOFF_FLAGS=--release`. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round in the capture, two at the top: the first moves the clock branches, the second repairs against the moved tree). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, `make eco-endpoints-LEVEL` and `close-endpoints-LEVEL` compare the slack of every endpoint outside a round's edits before and after it, and `make gds-image-LEVEL` draws a level's picture from its GDS.
 
