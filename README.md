@@ -4,7 +4,7 @@ Pangolin-TSP is a sample trigger and spectral pre-processor for four converters 
 
 Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GHz revision**, made from the signed-off base databases by a timing ECO (sizing, threshold swaps and buffering only; `eco/`).
 
-![The top from its GDS (r21), each partition drawn with its own layout: cells grey, M5 red, M6 and M7 hatched, SRAMs and partitions framed](runs/img/pangolin_final.png)
+![The top from its GDS (r24), each partition drawn with its own layout: cells grey, M5 red, M6 and M7 hatched, SRAMs and partitions framed](runs/img/pangolin_final.png)
 
 ## Status
 
