@@ -106,7 +106,7 @@ handoff-eco: eco-layout
 	rm -rf $(HANDOFF)/eco
 	$(foreach level,$(LEVELS),$(call HANDOFF_LEVEL,$(level),build/eco,eco,1000) && ) true
 	$(call HANDOFF_CHAINS,build/eco,eco)
-	mkdir -p $(HANDOFF)/eco/scripts && cp eco/eco.tcl eco/eco.mk eco/count.tcl $(HANDOFF)/eco/scripts/
+	mkdir -p $(HANDOFF)/eco/scripts && cp eco/eco.tcl eco/eco.mk eco/count.tcl flow/analyzer/eco_clock.tcl $(HANDOFF)/eco/scripts/
 
 clean:
 	rm -rf build/*

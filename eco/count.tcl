@@ -191,7 +191,9 @@ foreach area {getDieArea getCoreArea} {
 
 # CLOCK TREE
 # Each clock net keeps its driver and its sinks, and each tree cell its
-# master and place.
+# master and place. A tree cell named in ECO_CLOCK_MOVES may take another
+# place, never another master.
+set clock_moves [expr {[info exists ::env(ECO_CLOCK_MOVES)] ? $::env(ECO_CLOCK_MOVES) : {}}]
 set clock_nets 0
 foreach net [$base getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -215,7 +217,9 @@ foreach net [$base getNets] {
     }
     set inst [$iterm getInst]
     set twin [$eco findInst [$inst getName]]
-    if {$twin eq "NULL" || [[$twin getMaster] getName] ne [[$inst getMaster] getName] || [place $twin] ne [place $inst]} {
+    set movable [expr {[lsearch -exact $clock_moves [$inst getName]] >= 0}]
+    if {$twin eq "NULL" || [[$twin getMaster] getName] ne [[$inst getMaster] getName] \
+        || ([place $twin] ne [place $inst] && !$movable)} {
       lappend failures "clock: tree cell [$inst getName] was changed or moved"
     }
   }

@@ -20,7 +20,12 @@ ECO_THREADS ?= 4
 # routes nothing at either level.
 ECO_TOP_THREADS ?= 12
 ECO_LEVEL_THREADS = $(if $(filter pangolin,$*),$(ECO_TOP_THREADS),$(ECO_THREADS))
-ECO_LEVEL_SETTINGS = $(if $(filter pangolin,$*),ECO_FULL_ROUTE=1)
+# The analyzer's round moves one SRAM clock buffer onto a rail of its own
+# first (flow/analyzer/eco_clock.tcl), the one tree cell that the change
+# count lets move (ECO_CLOCK_MOVES).
+ECO_LEVEL_SETTINGS = $(if $(filter pangolin,$*),ECO_FULL_ROUTE=1) \
+  $(if $(filter analyzer,$*),ECO_CLOCK_TCL=$(CURDIR)/flow/analyzer/eco_clock.tcl)
+ECO_CLOCK_MOVES = $(if $(filter analyzer,$*),clksram_1)
 
 # Each round starts from the base's final database and SPEF of ECO_BASE, and
 # is counted against the same database.
@@ -109,7 +114,7 @@ $(ECO_LEVELS:%=eco-views-%): eco-views-%:
 # CHANGES AGAINST THE BASE
 $(ECO_LEVELS:%=eco-count-%): eco-count-%:
 	@mkdir -p $(ECO_BUILD)
-	@BASE_ODB=$(ECO_BASE)/$*/final.odb ECO_ODB=$(ECO_BUILD)/$*/final.odb \
+	@BASE_ODB=$(ECO_BASE)/$*/final.odb ECO_ODB=$(ECO_BUILD)/$*/final.odb ECO_CLOCK_MOVES='$(ECO_CLOCK_MOVES)' \
 	  openroad -no_init -exit -threads 1 eco/count.tcl > $(ECO_BUILD)/count_$*.log 2>&1; status=$$?; \
 	  grep -E '^(count|change|PASS|FAIL) ' $(ECO_BUILD)/count_$*.log; \
 	  if [ $$status != 0 ]; then echo "FAIL eco count $* (see $(ECO_BUILD)/count_$*.log)"; exit 1; fi

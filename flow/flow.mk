@@ -153,6 +153,17 @@ CLOSE_SETTINGS = $(CLOSE_REPAIR_BAR) ECO_PERIOD= ECO_FULL_ROUTE=1 ECO_REPAIR_DES
   ECO_BUFFER_PERCENT=$(CLOSE_BUFFER_PERCENT) CLOSE_CLOCK_TCL=$(CLOSE_CLOCK_TCL) \
   ECO_UNBUFFER_HOLD=1 ECO_HOLD_BUFFER_DELAY=60 ECO_EXTRA_SDC=$(CLOSE_SDC) ECO_HOLD_AT_LOADS=$(CLOSE_HOLD_AT_LOADS)
 
+# LAST REPAIRS
+# Where the level has a trim.tcl, a stage after the rounds swaps named cells
+# between threshold flavours on the last round's final database, for misses
+# that only flat timing or the hand-off read-back shows (flow/pangolin/trim.tcl).
+# A swap keeps every wire, so the stage runs the flow's finishing step and GDS
+# merge alone. Its stamp is the rounds' stamp and the script's content.
+TRIM_TCL = $(wildcard $(ROOT)/flow/$(LEVEL)/trim.tcl)
+TRIM_BUILD = $(BUILD)/trim
+TRIM_RESULTS = $(TRIM_BUILD)/results/asap7/$(LEVEL)/base
+FINAL_SOURCE = $(if $(TRIM_TCL),$(TRIM_RESULTS),$(CLOSE_LAST))
+
 close: final
 	stamp="$$($(CLOSE_STAMP)) $(CLOSE_ROUNDS) $(CLOSE_SETTINGS) $(CLOSE_VIEW_SETTINGS) $(CLOSE_PIN_SLEW)"; \
 	if [ -f $(CLOSE_BUILD)/stamp ] && [ "$$(cat $(CLOSE_BUILD)/stamp)" = "$$stamp" ] && [ -f $(CLOSE_LAST)/6_final.gds ]; then \
@@ -181,8 +192,20 @@ close: final
 	  done; \
 	  echo "$$stamp" > $(CLOSE_BUILD)/stamp; \
 	fi
+	$(if $(TRIM_TCL),stamp="$$(cat $(CLOSE_BUILD)/stamp) $$(sha1sum < $(TRIM_TCL) | cut -c1-40)"; \
+	if [ -f $(TRIM_BUILD)/stamp ] && [ "$$(cat $(TRIM_BUILD)/stamp)" = "$$stamp" ] && [ -f $(TRIM_RESULTS)/6_final.gds ]; then \
+	  echo "close: the last repairs are up to date"; \
+	else \
+	  rm -rf $(TRIM_BUILD) && mkdir -p $(TRIM_BUILD) && cp $(TRIM_TCL) $(TRIM_BUILD)/trim.tcl && \
+	  $(ORFS_CLOSE) $(CLOSE_VIEW_SETTINGS) WORK_HOME=$(TRIM_BUILD) run RUN_SCRIPT=$(TRIM_BUILD)/trim.tcl RUN_LOG_NAME_STEM=trim \
+	    TRIM_START_ODB=$(CLOSE_LAST)/6_final.odb TRIM_START_SDC=$(CLOSE_LAST)/6_final.sdc && \
+	  test -f $(TRIM_RESULTS)/5_route.odb && test -f $(TRIM_RESULTS)/5_route.sdc && \
+	  $(ORFS_CLOSE) $(CLOSE_VIEW_SETTINGS) WORK_HOME=$(TRIM_BUILD) do-finish && \
+	  $(ORFS_CLOSE) $(CLOSE_VIEW_SETTINGS) WORK_HOME=$(TRIM_BUILD) do-gds && \
+	  echo "$$stamp" > $(TRIM_BUILD)/stamp || exit 1; \
+	fi)
 	for suffix in odb v sdc spef gds; do \
-	  cp -p $(CLOSE_LAST)/6_final.$$suffix $(BUILD)/final.$$suffix || exit 1; \
+	  cp -p $(FINAL_SOURCE)/6_final.$$suffix $(BUILD)/final.$$suffix || exit 1; \
 	done
 
 close-stamp:

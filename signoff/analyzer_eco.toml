@@ -10,7 +10,8 @@ gds = "build/eco/analyzer/final.gds"
 [frozen]
 start = "build/analyzer/final.odb"
 keep = ["ports", "logic", "pins", "outline", "clock_tree"]
-reason = "the 1.0 GHz ECO only sizes, swaps thresholds and adds buffers, so the base's ports, logic, pins, outline and clock tree stay"
+except = ["clksram_1"]
+reason = "the 1.0 GHz ECO only sizes, swaps thresholds and adds buffers, so the base's ports, logic, pins, outline and clock tree stay; the one exception is the code map register file's read or write clock buffer clksram_1, which the ECO moves two rows down onto a VDD rail of its own, since beside its twin clksram_0 the two drew 0.821% of VDD drop at 1.0 GHz against 0.8% (flow/analyzer/eco_clock.tcl)"
 
 [[mode]]
 name = "func"
