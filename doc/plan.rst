@@ -534,7 +534,7 @@ Minimum input and output delays are 0, so the outside gives no hold credit. Driv
 
 Every budget counts from one clock reference for the whole block: at each corner, the register nearest the mean clock arrival of the top's own registers, those outside the partitions. The top's sign-off measures that mean, since it sees the partitions as macros. The hand-off SDC of each mode and corner names the register, and flat timing asks for the same one (``port_reference`` in ``flow/checks/load.tcl``). The mean over every level's registers, which flat timing took until r19, lay 12.3 ps earlier at FF, and the same west inputs then failed hold flat and passed it in sign-off. The reference's latency at each corner is given in the integration notes.
 
-An input that arrives with a minimum delay of 0 from the reference meets hold at a register clocked d later only if its path inside is longer than d plus the register's hold time and the 8 ps uncertainty. So the top keeps its port registers' branches near the mean: the closing round's clock step takes out a delay buffer that would carry a tap more than 5 ps past the mean, gives back the clock step's own delay buffers ahead of a branch more than 15 ps after it (the south tap of r20, 64.5 ps late, carried the end flop of chain 20 past sign-off's port skew limit), and the round repairs hold 10 ps past zero at every corner. The reference register is chosen once, when a session reads its constraints, so the top runs two closing rounds: the first moves the clock branches, the second reads the constraints on the moved tree and repairs hold against the register that sign-off then takes (r21: against the first round's stale register, the stimulus inputs missed hold by 17.3 ps at SS). An endpoint that the resizer's hold repair leaves under the margin gets a hold buffer right before its data pin. The top's sign-off hold WNS at each corner is the margin that it keeps. Such a path gets no clock reconvergence credit, and none is due: the outside register that launches the data hangs on the chip's tree, not on the block's trunk, so the derates on both latencies stay.
+An input that arrives with a minimum delay of 0 from the reference meets hold at a register clocked d later only if its path inside is longer than d plus the register's hold time and the 8 ps uncertainty. So the top keeps its port registers' branches near the mean: the closing round's clock step takes out a delay buffer that would carry a tap more than 5 ps past the mean, gives back the clock step's own delay buffers ahead of a branch more than 15 ps after it (the south tap of r20, 64.5 ps late, carried the end flop of chain 20 past sign-off's port skew limit), and the round repairs hold 10 ps past zero at every corner. The reference register is chosen once, when a session reads its constraints, so the top runs two closing rounds: the first moves the clock branches, the second reads the constraints on the moved tree and repairs hold against the register that sign-off then takes (r21: against the first round's stale register, the stimulus inputs missed hold by 17.3 ps at SS). An endpoint that the resizer's hold repair leaves under the margin gets a hold buffer right before its data pin. After the rounds, a last stage swaps named cells between threshold flavours on the routed database (``flow/pangolin/trim.tcl``) where only the flat timing or the hand-off model shows a miss. On r25 that put ``stim_in[344]``'s input buffer in RVT, because the top's slow model asked its hold 0.4 ps past the reference's early arrival, and the top's buffers on two scan chain tails in SLVT. The top's sign-off hold WNS at each corner is the margin that it keeps. Such a path gets no clock reconvergence credit, and none is due: the outside register that launches the data hangs on the chip's tree, not on the block's trunk, so the derates on both latencies stay.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -562,7 +562,7 @@ Cell, Vt and timing budgets
 The 1.0 GHz revision serves the converter vendor's 8 GS/s grade in the next stepping. It starts from the signed-off base database of each level and changes timing only.
 
 - Logic, outlines, pins, macros and the clock tree structure stay as they are.
-- The allowed changes are sizing, Vt swaps and buffering.
+- The allowed changes are sizing, Vt swaps and buffering. A cell may also move within the 3% below where the clock tree's structure stays: the analyzer's round moves the code map's SRAM clock buffer ``clksram_1`` two rows down onto a VDD rail of its own, since beside its twin ``clksram_0`` the pair drew 0.821% of VDD drop at 1.0 GHz against 0.8% (r24).
 - At most 3% of the instances of each level are added or moved, about 810 in the analyzer and 610 in the capture at the placed counts of 26,924 and 20,371 cells (r02). We count resized cells too and report them in the run table against base.
 - The analyzer is changed once, and that one change serves all four instances.
 - Each round is proved equivalent to the frozen netlist, and the ECO's sign-off configuration holds the same locked limits, a ``[frozen]`` table and a clock period of 1.0 ns.

@@ -623,6 +623,61 @@ One row per level and stage that a recorded run reached. Slack is at SS for setu
      -
      -
      -
+   * - r25
+     - 7c85f2d
+     - analyzer, 1.0 GHz
+     - ECO round with clksram_1 moved two rows onto its own VDD rail (2 swaps, 2 nets routed): SIGNOFF PASS, recorded
+     - +4.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 6,034
+     - 54.37%
+   * - r25
+     - 7c85f2d
+     - pangolin
+     - r24's closing rounds and ten threshold swaps (flow/pangolin/trim.tcl): SIGNOFF PASS
+     - +7.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 95,848 (2,469 own cells)
+     -
+   * - r25
+     - 7c85f2d
+     - pangolin, 1.0 GHz
+     - ECO round routed whole (50 swaps): SIGNOFF PASS
+     - +13.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 95,848
+     -
+   * - r25
+     - 7c85f2d
+     - pangolin, flat
+     - flat timing of the base, both modes, three corners
+     - +7.5
+     - 0
+     - func +7.5 (FF), shift +7.5 (FF)
+     -
+     -
+     -
+     -
+   * - r25
+     - 7c85f2d
+     - pangolin, flat, 1.0 GHz
+     - flat timing of the 1.0 GHz revision
+     - +2.9
+     - 0
+     - func +7.5 (FF), shift +7.5 (FF)
+     -
+     -
+     -
+     -
 
 RTL freeze
 ----------
@@ -656,3 +711,4 @@ Records
 - r22_derated_models.rst: the models' derates folded into their setup and hold values, the top rebuilt on them (flat timing passes on the base), the leaves with far registers and the hold cells in the top's electrical repair, the top's 1.0 GHz round routed whole.
 - r23_handshake_window_shift.rst: the AXI handshake at ``aresetn``, ``sync_start`` at a window's last sample and shift constraints that clock every register; every level laid out again, the top's second closing round stopped.
 - r24_closing_rounds_scan_inputs.rst: the top's closing rounds to their end on r23's databases with surplus hold buffers kept as BUFx2, the analyzer's own closing round, no setup check from ``scan_in`` in the functional mode; analyzer and top signed off, the flat and hand-off misses read.
+- r25_clock_rail_threshold_trim.rst: the analyzer's SRAM clock buffer moved onto its own VDD rail in the 1.0 GHz round, and ten threshold swaps after the top's closing rounds for flat timing and the hand-off hold; every level signed off in both revisions.

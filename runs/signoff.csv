@@ -25,19 +25,19 @@ analyzer_eco,bench_samples_per_cycle,8
 analyzer_eco,bench_stim_latency_cycles,2
 analyzer_eco,bench_traffic_end_ns,38658
 analyzer_eco,bench_traffic_start_ns,31620
-analyzer_eco,cell_area_um2,4243.87
+analyzer_eco,cell_area_um2,4244.19
 analyzer_eco,core_area_um2,11175.6
 analyzer_eco,die_area_um2,11639.8
-analyzer_eco,eco_touched_pct,0.00680156
+analyzer_eco,eco_touched_pct,0.0102017
 analyzer_eco,excepted_endpoints,0
 analyzer_eco,exceptions,2
-analyzer_eco,hold_slack_ns,0.010506
+analyzer_eco,hold_slack_ns,0.010691
 analyzer_eco,period_ns,1
-analyzer_eco,power_mw,21.9396
-analyzer_eco,setup_slack_ns,0.004942
+analyzer_eco,power_mw,21.9397
+analyzer_eco,setup_slack_ns,0.004672
 analyzer_eco,synth_cells,26013
 analyzer_eco,timed_endpoints,16260
-analyzer_eco,wire_length_um,158173
+analyzer_eco,wire_length_um,158196
 capture,bench_cycles,39266
 capture,bench_event_latency_cycles,9
 capture,bench_ring_bits_per_cycle,384

@@ -2,9 +2,9 @@
 
 Pangolin-TSP is a sample trigger and spectral pre-processor for four converters under test, built in ASAP7. Each converter delivers eight 12-bit samples every cycle. Four hardened `analyzer` partitions measure them (windowed statistics, a coherent I/Q tone correlator, step-glitch and limit detection, a missing-code map), and one `capture` partition runs a four-stage trigger sequencer, checks the tone magnitudes and keeps a pre/post-trigger ring of all four streams and an event log. The top, `pangolin`, distributes the samples, carries an AXI4-Lite slave and a 512-bit stimulus pass-through.
 
-Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GHz revision**, made from the signed-off base databases by a timing ECO (sizing, threshold swaps and buffering only; `eco/`).
+Two revisions ship: the **base** at 960 MHz (SS, 0.63 V, 100 C) and the **1.0 GHz revision**, made from the signed-off base databases by a timing ECO (sizing, threshold swaps and buffering, and in the analyzer one clock buffer moved two rows; `eco/`).
 
-![The top from its GDS (r24), each partition drawn with its own layout: cells grey, M5 red, M6 and M7 hatched, SRAMs and partitions framed](runs/img/pangolin_final.png)
+![The top from its GDS (r25), each partition drawn with its own layout: cells grey, M5 red, M6 and M7 hatched, SRAMs and partitions framed](runs/img/pangolin_final.png)
 
 ## Status
 
@@ -15,40 +15,36 @@ Since release 1.0 the RTL has changed in two places and the shift constraints in
 - the sample of the cycle in which `sync_start` takes effect belongs to the window in progress, so a window whose last sample meets `sync_start` still closes and gives its `tone_valid`;
 - the shift constraints of every level hold the scan flops' SE pins at 1 and time `scan_en` into the clock gates as an input, so every register is clocked in shift (all 21,803 over the block, `make register-clocks`); before, the held `scan_en` stopped the active clock edge at every gate and 9,538 registers were timed by nothing in shift.
 
-The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), and each check fails on the RTL before them. Every level was laid out again from synthesis for them (r23, RTL of 68c1558, `runs/r23_handshake_window_shift.rst`). r24 (`runs/r24_closing_rounds_scan_inputs.rst`) took r23's flow databases through the closing rounds again: the analyzer now ends with one closing round, which gave three far tone registers a copy of their clock leaf's driver; the top's rounds turn a surplus hold buffer into a `BUFx2` instead of taking it out, which had left a joined net without its global route and stopped r23's second round; and the top's functional constraints check no setup from `scan_in`, whose values no register stores while `scan_en` is at 0 (`make scan-inputs`).
+The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), and each check fails on the RTL before them. Every level was laid out again from synthesis for them (r23, RTL of 68c1558, `runs/r23_handshake_window_shift.rst`). r24 (`runs/r24_closing_rounds_scan_inputs.rst`) took r23's flow databases through the closing rounds again: the analyzer now ends with one closing round, which gave three far tone registers a copy of their clock leaf's driver; the top's rounds turn a surplus hold buffer into a `BUFx2` instead of taking it out, which had left a joined net without its global route and stopped r23's second round; and the top's functional constraints check no setup from `scan_in`, whose values no register stores while `scan_en` is at 0 (`make scan-inputs`). r25 (`runs/r25_clock_rail_threshold_trim.rst`) moves one of the code map's two SRAM clock buffers in the analyzer's 1.0 GHz round onto a VDD rail of its own (`flow/analyzer/eco_clock.tcl`), and ends the top's base with ten threshold swaps for flat timing at `scan_out[11]` and the hand-off's hold at `stim_in[344]` (`flow/pangolin/trim.tcl`).
 
 | level | revision | sign-off | setup WNS | hold WNS | open |
 |---|---|---|---|---|---|
 | analyzer | base, 960 MHz | SIGNOFF PASS (r24) | +28.5 ps | +10.8 ps | |
 | capture | base, 960 MHz | SIGNOFF PASS (r23, run again on r24) | +32.2 ps | +7.3 ps | |
-| pangolin | base, 960 MHz | SIGNOFF PASS (r24) | +7.5 ps | +10.4 ps | |
-| analyzer | 1.0 GHz | SIGNOFF OPEN (r24) | +4.5 ps | +10.8 ps | VDD drop 0.821% against 0.8% |
+| pangolin | base, 960 MHz | SIGNOFF PASS (r25) | +7.5 ps | +10.4 ps | |
+| analyzer | 1.0 GHz | SIGNOFF PASS (r25) | +4.7 ps | +10.7 ps | |
 | capture | 1.0 GHz | SIGNOFF PASS (r23, run again on r24) | +16.0 ps | +7.3 ps | |
-| pangolin | 1.0 GHz | SIGNOFF OPEN (r24), on levels alone | +13.4 ps | +10.4 ps | the analyzer's 1.0 GHz revision is open |
+| pangolin | 1.0 GHz | SIGNOFF PASS (r25) | +13.4 ps | +10.4 ps | |
 
-Release 1.0's `make signoff` also runs our own checks and the hand-off read-backs, and on r24 three of them fail (each a row in `signoff/pending`):
-- flat timing across the levels misses setup at SS on one path in both revisions, u_analyzer_2's `u_tone.tone_i[12]` (the end of chain 11) to `scan_out[11]`: -10.0 ps on the base and -3.8 ps at 1.0 GHz, where the top's sign-off through the analyzer's model gives +12.5 ps on the base; the model takes the analyzer's `BUFx2` output buffer, which drives 18.4 fF of the top's wire, as 22.5 ps faster than the flat path. Hold and shift pass at every corner in both revisions;
-- the hand-off read-back of both revisions: the top's slow model asks hold at `stim_in[344]` 0.4 ps past the reference register's early clock arrival; every other input meets it by at least 28.9 ps at every corner, and the layout, chain and timing read-backs pass;
-- register skew over all levels (below).
+Release 1.0's `make signoff` also runs our own checks and the hand-off read-backs. On r25 flat timing passes in both revisions (func setup at SS +7.5 ps on the base and +2.9 ps at 1.0 GHz), and so do both hand-off read-backs (the top's slow model meets hold at every input by at least 14.0 ps). Register skew over all levels still fails (below, a row in `signoff/pending`).
 
 Open:
-- the analyzer's 1.0 GHz VDD drop: the code map's register file takes both its clocks from two `BUFx4` buffers side by side by its clock pins; moving one changes the base;
-- the two misses above;
-- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 71.1 ps at SS and 82.0 ps at FF, with aclk's mean 22.9 ps before clk's at FF against our 20 ps (r24);
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 71.1 ps at SS and 82.0 ps at FF, with aclk's mean 22.9 ps before clk's at FF against our 20 ps (r24; r25's swaps touch no clock cell);
 - the mean clock latency at the top, 650.6 ps at SS on r24 (`make clocks-pangolin`), against the plan's aim of well under 500 ps;
-- the closing rounds, and the top's 1.0 GHz round, route the whole block again once a net changes (row `close-route`).
+- the closing rounds, and the top's 1.0 GHz round, route the whole block again once a net changes (row `close-route`);
+- release 1.0's `make signoff` has not been run from a clean checkout on r25.
 
 Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`, `doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and the testbench's cases;
 - the full-size RTL of all three levels (see RTL freeze in `runs/index.rst` for the changes of r23), the testbench's eleven runs, coverage and the mutation check, passing at every level (`make function`, r23) and in CI; the three mutants that survive the draw are proved equivalent in the behaviour that the specification fixes (`make formal`, r11);
-- sign-off of every level of the base (analyzer and top r24, capture r23 and run again on r24), and every check of the 1.0 GHz revision but the analyzer's VDD drop, which leaves the 1.0 GHz top open through its `levels` check (r24);
-- the 1.0 GHz ECO rounds: analyzer setup in the round's session +5.3 ps (2 swaps, no net routed, r24), capture +15.7 ps (4 swaps, r23), top +10.5 ps (51 swaps, routed whole, r24);
-- the hand-off of both revisions (r24): the layout, chain and timing read-backs pass, and every faulty copy of `make handoff-check-bad` fails on its own fault;
-- our checks on r24's databases: `make scan` on every level, `make register-clocks` and `make scan-inputs` (each with its bad input failing), `make clocks-analyzer`, `make check-LEVEL` and `make vt-LEVEL` on the analyzer and the top, `make eco-count-LEVEL` and `make eco-vt-LEVEL` on every level, `make utilization-analyzer` and `make power-sources`.
+- sign-off of every level in both revisions (analyzer r24, capture r23 and run again on r24, the analyzer's 1.0 GHz revision and the top r25);
+- the 1.0 GHz ECO rounds: analyzer 2 swaps and one moved clock buffer (2 nets routed, r25), capture +15.7 ps in its session (4 swaps, r23), top +10.5 ps (50 swaps, routed whole, r25);
+- the hand-off of both revisions (r25): the layout, chain, timing and Liberty hold read-backs pass, and every faulty copy of `make handoff-check-bad` fails on its own fault;
+- our checks: `make flat-timing` and `make flat-timing-eco` (r25), `make eco-count-LEVEL` (with the analyzer's moved clock buffer unnamed it fails) and `make eco-vt-LEVEL` on every level (r25), `make vt-pangolin` and `make check-pangolin` (r25); on r24's databases `make scan` on every level, `make register-clocks` and `make scan-inputs` (each with its bad input failing), `make clocks-analyzer`, `make check-analyzer`, `make vt-analyzer`, `make utilization-analyzer` and `make power-sources`.
 
 ## Targets and results: base revision, 960 MHz
 
-The two tables give release 1.0's figures, each with its run. r23's and r24's figures are listed under Status.
+The two tables give release 1.0's figures, each with its run. r23's to r25's figures are listed under Status.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -107,7 +103,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     bash .ci/run
 
-which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, passed again on commit 8038bb8, passed in about 21 minutes on commit 3256e3d (the wider partition straps), in 22 minutes on commit 4ad2ddd (the top signed off), in 21 minutes on commit 63875ce (release 1.0), in 22 minutes on commit 8710a88 (r23, with the machine loaded by r23's runs), and in 28 minutes on commit 007a032 (r24, beside r24's sign-off runs), each from a clean clone with an empty HOME.
+which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. It took 27 minutes from a clean clone of commit 7b13915, passed again on commit 8038bb8, passed in about 21 minutes on commit 3256e3d (the wider partition straps), in 22 minutes on commit 4ad2ddd (the top signed off), in 21 minutes on commit 63875ce (release 1.0), in 22 minutes on commit 8710a88 (r23, with the machine loaded by r23's runs), and in 28 minutes on commit 007a032 (r24, beside r24's sign-off runs), and in 27 minutes on commit 7c85f2d (r25), each from a clean clone with an empty HOME.
 
 `make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and corner and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and, on the ECO revision, its change count, SLVT share and flat timing, reads both hand-off folders back (`make handoff-check-base`, `handoff-check-eco`, `handoff-check-bad`), and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. Each of our checks starts as soon as the layout that it reads is built and runs beside the sign-off runs, and the two revisions' top sign-offs run side by side, so the release is run as `make -j4 signoff SIGNOFF_FLAGS=--release`. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round in the capture, two at the top: the first moves the clock branches, the second repairs against the moved tree). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, `make eco-endpoints-LEVEL` and `close-endpoints-LEVEL` compare the slack of every endpoint outside a round's edits before and after it, and `make gds-image-LEVEL` draws a level's picture from its GDS.
 
