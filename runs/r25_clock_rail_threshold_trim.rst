@@ -139,4 +139,4 @@ Not run
 
 A CI dry run of 7c85f2d (``.ci/run`` on a clean clone with an empty HOME) passed in 27 minutes, next to the top's 1.0 GHz sign-off. Later commits change only the record, the README, the documents, ``signoff/pending`` and ``runs/signoff.csv``.
 
-Release 1.0's ``make signoff`` from a clean checkout was not run on this record. ``make xcheck`` and ``make formal`` read the RTL, which did not change, and were not run. ``make clocks-pangolin`` was not run again, because the swaps touch no clock cell. Its r24 figures stand in ``signoff/pending``.
+Release 1.0's ``make signoff`` from a clean checkout was not run on this record. ``make xcheck`` and ``make formal`` read the RTL, which did not change, and were not run. ``make scan`` was not run again, since the swaps change no cell's function. ``make clocks-pangolin`` on r25 gives r24's figures and fails as before. Register skew is 71.1 ps at SS, 67.7 ps at TT and 82.0 ps at FF, and ``aclk``'s mean is 22.9 ps before ``clk``'s at FF. ``make register-clocks`` and ``make scan-inputs`` pass on r25, and ``make scan-inputs-bad`` fails as it must.

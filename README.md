@@ -29,8 +29,8 @@ The testbench checks both RTL repairs (runs `reset_axi` and `analyzer_math`), an
 Release 1.0's `make signoff` also runs our own checks and the hand-off read-backs. On r25 flat timing passes in both revisions (func setup at SS +7.5 ps on the base and +2.9 ps at 1.0 GHz), and so do both hand-off read-backs (the top's slow model meets hold at every input by at least 14.0 ps). Register skew over all levels still fails (below, a row in `signoff/pending`).
 
 Open:
-- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 71.1 ps at SS and 82.0 ps at FF, with aclk's mean 22.9 ps before clk's at FF against our 20 ps (r24; r25's swaps touch no clock cell);
-- the mean clock latency at the top, 650.6 ps at SS on r24 (`make clocks-pangolin`), against the plan's aim of well under 500 ps;
+- register skew: the capture's own 71.0 ps at SS against our 60 ps (r20, and again on r23's capture), and over all levels 71.1 ps at SS and 82.0 ps at FF, with aclk's mean 22.9 ps before clk's at FF against our 20 ps (r24, and the same on r25);
+- the mean clock latency at the top, 650.6 ps at SS on r24 and r25 (`make clocks-pangolin`), against the plan's aim of well under 500 ps;
 - the closing rounds, and the top's 1.0 GHz round, route the whole block again once a net changes (row `close-route`);
 - release 1.0's `make signoff` has not been run from a clean checkout on r25.
 
@@ -40,7 +40,7 @@ Closed:
 - sign-off of every level in both revisions (analyzer r24, capture r23 and run again on r24, the analyzer's 1.0 GHz revision and the top r25);
 - the 1.0 GHz ECO rounds: analyzer 2 swaps and one moved clock buffer (2 nets routed, r25), capture +15.7 ps in its session (4 swaps, r23), top +10.5 ps (50 swaps, routed whole, r25);
 - the hand-off of both revisions (r25): the layout, chain, timing and Liberty hold read-backs pass, and every faulty copy of `make handoff-check-bad` fails on its own fault;
-- our checks: `make flat-timing` and `make flat-timing-eco` (r25), `make eco-count-LEVEL` (with the analyzer's moved clock buffer unnamed it fails) and `make eco-vt-LEVEL` on every level (r25), `make vt-pangolin` and `make check-pangolin` (r25); on r24's databases `make scan` on every level, `make register-clocks` and `make scan-inputs` (each with its bad input failing), `make clocks-analyzer`, `make check-analyzer`, `make vt-analyzer`, `make utilization-analyzer` and `make power-sources`.
+- our checks: `make flat-timing` and `make flat-timing-eco` (r25), `make eco-count-LEVEL` (with the analyzer's moved clock buffer unnamed it fails) and `make eco-vt-LEVEL` on every level (r25), `make vt-pangolin`, `make check-pangolin`, `make register-clocks` and `make scan-inputs` (r25, the latter with its bad input failing); on r24's databases `make scan` on every level, `make register-clocks-bad`, `make clocks-analyzer`, `make check-analyzer`, `make vt-analyzer`, `make utilization-analyzer` and `make power-sources`.
 
 ## Targets and results: base revision, 960 MHz
 
