@@ -79,8 +79,8 @@ The budgets are the delays outside the block that its constraints assume, counte
 - Minimum input and output delays are 0, so the chip gets no hold credit from the block's ports.
 - In the functional mode, with ``scan_en`` at 0, the block checks hold from ``scan_in`` but not setup: every path from a ``scan_in`` port ends at the SI pin of a scan flop whose SE pin is then at 0, so no register stores its value (``make scan-inputs`` reads every such endpoint on the flat final netlists). The chains' setup is checked in scan shift.
 - The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each data input and a ``BUFx4_ASAP7_75t_R`` driving each clock, and with 10 fF on each output. The chip's drivers must be at least that strong and its loads no larger.
-- The Liberty models' setup values hold for input slews up to 60 ps and their hold values for slews down to 10 ps at every corner: each model is written with 60 ps of transition on every data input for its late paths and 10 ps for its early ones, and each data pin carries ``max_transition : 60`` (``VIEW_MAX_SLEW`` and ``VIEW_MIN_SLEW`` in ``flow/flow.mk``). The chip must keep its data inputs' slews at the pins inside that range. The same rule holds between the top and its partitions. Up to r20 the models were written behind the constraints' ``BUFx2`` driver alone, and the top drove its partitions' pins at up to 608 ps at SS (median 70 ps), where a model's scalar setup value no longer holds: flat timing of r21's first trial top found ``scan_in[8]`` into analyzer 2's first chain flop 23.0 ps short at SS while the top's own session passed it.
-- The Liberty models carry the block's OCV derates (0.95 early, 1.05 late; 0.90 and 1.10 on the SRAMs). ``write_timing_model`` leaves ``set_timing_derate`` out (a capture model written with every derate at 1.0 had the same values to the last digit, r21), so ``flow/pangolin/views.tcl`` adds to each data pin's setup and hold values, per data transition, the difference that the derates make to that pin's worst slack, with the pin's input delay counted from its clock's ideal edge so that no clock path inside the block is common with the launching one. At the capture's ``scan_in[2]`` this adds 31.5 ps to the slow model's setup value (fall), the block's internal data path (236.8 ps) and its capturing clock path (about 390 ps) at 5% each; the largest additions are 34.0 ps (capture, slow) and 23.7 ps (analyzer, slow). The chip's own derates then apply to the models' clock-to-output arcs, as the top's do. Two characterization choices remain pessimistic for setup: the 60 ps input slew (flat timing at that pin saw about 30 ps, 11.7 ps less data delay) and the ideal transition at ``clk`` (the top delivers about 22 ps at the capture's pin at SS, which clocks its registers 5.6 ps later); the second one is optimistic for hold by the same amount, which the top's 10 ps hold margin in its closing rounds covers.
+- The Liberty models' setup values hold for input slews up to 60 ps and their hold values for slews down to 10 ps at every corner: each model is written with 60 ps of transition on every data input for its late paths and 10 ps for its early ones, and each data pin carries ``max_transition : 60`` (``VIEW_MAX_SLEW`` and ``VIEW_MIN_SLEW`` in ``flow/flow.mk``). The chip must keep its data inputs' slews at the pins inside that range. The same rule holds between the top and its partitions.
+- The Liberty models carry the block's OCV derates (0.95 early, 1.05 late; 0.90 and 1.10 on the SRAMs). ``write_timing_model`` leaves ``set_timing_derate`` out (a capture model written with every derate at 1.0 had the same values to the last digit, r21), so ``flow/pangolin/views.tcl`` adds to each data pin's setup and hold values, per data transition, the difference that the derates make to that pin's worst slack, with the pin's input delay counted from its clock's ideal edge so that no clock path inside the block is common with the launching one. The size of these additions was read out in r22, on a capture that has since been laid out again, and not on the delivered models: at the capture's ``scan_in[2]`` they added 31.5 ps to the slow model's setup value (fall), which is the block's internal data path (236.8 ps) and its capturing clock path (about 390 ps) at 5% each, and the largest additions were 34.0 ps (capture, slow) and 23.7 ps (analyzer, slow). The chip's own derates then apply to the models' clock-to-output arcs, as the top's do. Two characterization choices remain pessimistic for setup: the 60 ps input slew, and the ideal transition at ``clk``, which the top does not deliver at a partition's clock pin (in r22, about 22 ps at the capture's pin at SS, which clocked its registers 5.6 ps later). The second one is optimistic for hold by the same amount, which the top's 10 ps hold margin in its closing rounds covers.
 - ``scan_en`` and ``scan_mode`` must be held low in functional operation.
 
 Clocks
@@ -94,29 +94,9 @@ Clocks
 Port budgets and their clock reference
 --------------------------------------
 
-Every port budget counts from one clock reference: at each corner, the register nearest the mean clock arrival of the top's own registers (outside the partitions), which is what the top's sign-off measures. The hand-off SDC of each mode and corner names that register as the ``-reference_pin`` of every ``set_input_delay`` and ``set_output_delay``. To the chip, an input must hold its old value until the reference's clock arrival at that corner, and settle its budget's share of the period after it. The figures below are the functional mode's on the base revision of r20 (flat timing of its final netlists and SPEF, midway between early and late arrival, from the ``clk`` and ``aclk`` pins):
+Every port budget counts from one clock reference: at each corner, the register nearest the mean clock arrival of the top's own registers (outside the partitions), which is what the top's sign-off measures. The hand-off SDC of each revision, mode and corner names that corner's reference register as the ``-reference_pin`` of every ``set_input_delay`` and ``set_output_delay``. To the chip, an input must hold its old value until the reference's clock arrival at that corner, and settle its budget's share of the period after it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - ``clk``: mean of the top's 2,827 registers
-     - reference register
-     - ``aclk``: mean of the top's 96 registers
-   * - SS
-     - 649.0 ps
-     - ``u_reg_bridge.middle_capture_rdata_q[1]`` (1.4 ps off)
-     - 643.3 ps
-   * - TT
-     - 499.6 ps
-     - ``capture_data_q[193]`` (0.0 ps off)
-     - 472.7 ps
-   * - FF
-     - 411.3 ps
-     - ``capture_data_q[162]`` (2.8 ps off)
-     - 371.7 ps
-
-In scan shift every register is clocked, as in the functional mode: the shift SDC holds the scan flops' SE pins and times ``scan_en`` into the clock gates, so the top's 2,827 ``clk`` and 96 ``aclk`` registers all enter the mean (``make register-clocks``, r23), and flat timing of r23's top names the same reference register in both modes at every corner. ``scan_en`` takes the 2,000 ps shift budget of the table above for setup and a minimum of 0 for hold, like the other test inputs. The 1.0 GHz revision keeps the base's clock tree, and its figures were not measured in r20. The top of r20 does not sign off (see the README), so these figures describe the database under work, not a release.
+In scan shift every register is clocked, as in the functional mode: the shift SDC holds the scan flops' SE pins and times ``scan_en`` into the clock gates, so the top's 2,827 ``clk`` and 96 ``aclk`` registers all enter the mean in both modes (``make register-clocks`` fails on any register that sees no active clock edge). ``scan_en`` takes the 2,000 ps shift budget of the table above for setup and a minimum of 0 for hold, like the other test inputs.
 
 Resets
 ------
@@ -132,7 +112,7 @@ Scan
 - The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, four for each analyzer, four for the capture and four for the top. Chain 23 is on ``aclk`` and the others on ``clk``. The assignment of chains is given in the Pangolin-TSP interface, section Top ports.
 - Shift runs at 5 ns (200 MHz) with ``scan_en`` high. ``scan_mode`` is held high throughout test. ``scan_en`` also opens every clock gate.
 - The scan flops have an inverting output only, so each chain inverts its data once per flop. The hand-off includes the chain list with each chain's length, and a chain of odd length returns its input inverted.
-- The partitions' chains hold 921 to 949 flops and the top's 942, 942 and 943, with 96 on the ``aclk`` chain (r06, r07), so one load takes about 4.7 us. ``make`` writes the chain list with each chain's length and inversion into the hand-off.
+- The 24 chains hold 21,788 scan flops in all (the chain read-back of r24's hand-off; r25 changed no scan flop). Each level's flops are split into chains of equal count: four in each partition, and at the top three on ``clk`` and the ``aclk`` chain of 96. The chain list in the hand-off gives each chain's length and inversion, and ``make`` writes it from the final netlists. The longest chains are the analyzers', which held 948 and 949 flops in r07, the last run whose record lists every chain's length, so one load takes about 4.7 us at 5 ns.
 
 Cross-trigger and timestamp alignment
 -------------------------------------
@@ -155,7 +135,7 @@ Power
 - The block has one supply pair (``VDD``, ``VSS``) and no power domains. Its M8/M9 mesh carries the power, and its supply pins are on that mesh.
 - The chip must feed the mesh at its bump pitch, no coarser than 50 um, over the whole die, with VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's south-west corner. That gives 36 VDD and 32 VSS bumps. The top's flow writes the feed points, and the block's static drop is checked against them.
 - The block's share of the static drop is 2.5% per rail, from the feed points to the cells. The chip's drop up to the feed points is outside it.
-- Inside the block the 2.5% is split between the levels: at most 0.8% inside each partition and 1.7% in the top's grid down to the partitions' supply pins and its own cells. Measured by sign-off at the workload (VDD, VSS):
+- Inside the block the 2.5% is split between the levels: at most 0.8% inside each partition and 1.7% in the top's grid down to the partitions' supply pins and its own cells. Measured by sign-off at the workload on the delivered layout (VDD, VSS; the run that measured each figure in brackets):
 
   .. list-table::
      :header-rows: 1
@@ -166,20 +146,20 @@ Power
        - ECO revision, 1.0 GHz
      * - analyzer
        - 0.8%
-       - 0.69%, 0.69% (r15)
-       - 0.71%, 0.71% (r16)
+       - 0.79%, 0.69% (r24)
+       - 0.71%, 0.71% (r25)
      * - capture
        - 0.8%
-       - 0.46%, 0.41% (r17)
-       - 0.48%, 0.42% (r18)
+       - 0.47%, 0.41% (r23, again in r24)
+       - as the base (r23, again in r24)
      * - top, down to the partitions' pins
        - 1.7%
-       - 1.54%, 1.55% (r18)
-       - 1.61%, 1.61% (r19)
+       - 1.51%, 1.50% (r25)
+       - 1.57%, 1.56% (r25)
 
-  A partition's drop adds to the top's at its supply pins, so the worst cell of the block sees at most 0.71% + 1.61% = 2.32% of the 2.5% in the ECO revision, less where the top's worst point (the north band) is not over that partition's worst cell.
-- Power at the workload, TT: each analyzer 21.3 mW at 960 MHz (r15) and 21.9 mW at 1.0 GHz (r16); the capture 63.2 mW at 960 MHz (r17) and 64.1 mW at 1.0 GHz (r18); the block in all 163.0 mW at 960 MHz (r18) and 167.1 mW at 1.0 GHz (r19).
-- The highest density is over the ring row along the south edge of the capture (about 2.7 W/mm2 over the macros and their pin channels). The macros draw 64 mW in all at their IR figures. The testbench's workload run gave 21.2 mW for each analyzer and 62.9 mW for the capture at TT (r06), most of it in the SRAMs as their Liberty states it.
+  A partition's drop adds to the top's at its supply pins, so the worst cell of the block sees at most 0.788% + 1.511% = 2.30% of the 2.5% on VDD in the base and 0.714% + 1.574% = 2.29% in the ECO revision, less where the top's worst point is not over that partition's worst cell.
+- Power at the workload, TT, from the same sign-off runs: each analyzer 21.3 mW at 960 MHz and 21.9 mW at 1.0 GHz; the capture 63.1 mW and 64.0 mW; the block in all 162.9 mW and 167.0 mW. The SRAMs' share is taken from their Liberty and is an estimate; the Pangolin-TSP plan counts 64 mW for the macros at their IR figures (section Memories).
+- The highest density is over the ring row along the south edge of the capture: by the plan's estimate its six macros draw 36 mW, which the channels between them spread to about 2.7 W/mm2 over the row (the Pangolin-TSP plan, section Power grid and IR drop).
 
 Hand-off views
 --------------
