@@ -206,5 +206,5 @@ Revisions
 ---------
 
 - The base revision closes at 960 MHz and serves the 7.68 GS/s converter parts.
-- The ECO revision closes at 1.0 GHz and serves the 8 GS/s grade in the next stepping. It is made from the signed-off base database by sizing, Vt swaps and buffering. On r25 the round swaps the threshold voltage of 2 cells in each analyzer and 4 in the capture (r23), in place, and of 50 cells at the top, 19 of which are ``HB4xp67`` hold buffers that become ``BUFx4`` cells of the SLVT flavour. The analyzer's round also moves the code map's SRAM clock buffer ``clksram_1`` two rows down to keep its VDD drop under the limit at 1.0 GHz, so the two revisions' analyzer GDS differ by that cell and its two nets too. The LEF abstracts of the two revisions are the same. The top's round routes the whole top again once a cell changed, so its SPEF and GDS differ from the base's outside the partitions too.
+- The ECO revision closes at 1.0 GHz and serves the 8 GS/s grade in the next stepping. It is made from the signed-off base database by sizing, Vt swaps and buffering. In the delivered revision the round swaps the threshold voltage of 2 cells in each analyzer (r25) and 4 in the capture (r23), in place, and of 50 cells at the top (r25), 19 of which are ``HB4xp67`` hold buffers that become ``BUFx4`` cells of the SLVT flavour. The analyzer's round also moves the code map's SRAM clock buffer ``clksram_1`` two rows down to keep its VDD drop under the limit at 1.0 GHz, so the two revisions' analyzer GDS differ at that cell and in the wires that the round's router changed: its two nets and 180 other nets (r25). The LEF abstracts of the two revisions are the same. The top's round routes the whole top again once a cell changed, so its SPEF and GDS differ from the base's outside the partitions too.
 - Both revisions ship. Logic, outline, pins, macros and clock tree structure are the same in both, so the chip's floorplan and the LEF do not change between them. The Liberty, netlist, SPEF, GDS and SDC differ, and the pin budgets follow the period as in the table above.
