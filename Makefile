@@ -19,6 +19,12 @@ cases:
 bench:
 	$(MAKE) -f tb/bench.mk bench
 
+# Mutant probes of the bench (tb/bench_mutants.py); the bad run changes no
+# line and must fail.
+.PHONY: bench-mutants bench-mutants-bad
+bench-mutants bench-mutants-bad:
+	$(MAKE) -f tb/bench.mk $@
+
 # SIGN-OFF GROUPS
 lock:
 	signoff lock
@@ -161,7 +167,7 @@ signoff-eco-pangolin: eco-layout-pangolin signoff-eco-analyzer signoff-eco-captu
 # Each runs as soon as the layout that it reads is built, beside the sign-off
 # runs, and keeps its output and exit status in build/signoff_status. A
 # level's own checks wait for that level alone.
-OWN_CHECKS := power-sources scan xcheck formal flat-timing \
+OWN_CHECKS := power-sources scan xcheck formal bench-mutants bench-mutants-bad flat-timing \
   utilization-analyzer utilization-capture \
   vt-analyzer vt-capture vt-pangolin \
   clocks-analyzer clocks-capture clocks-pangolin \

@@ -389,7 +389,7 @@ Offsets not listed, and ``LIMIT[k]`` for ``k`` at or above LP, respond SLVERR.
 
 Window. ``sync_start`` starts the window counter at 0 when ``CTRL.run`` is 1, resets the window number, the phase counter and the sample index, and discards the sums in progress. The window is then active until ``run`` is written 0, which ends it one cycle after the write takes effect. So when one ``CTRL`` write clears both ``run`` and ``map_en``, the map stops taking samples one cycle before the window stops counting them. A window ended by writing ``run`` 0 gives no result set and no ``tone_valid``, and writing ``run`` 1 starts no window, since only ``sync_start`` starts one. While active, every valid cycle advances the counter. The valid cycle in which ``sync_start`` takes effect still belongs to the window in progress, and the new window starts with the next valid cycle. A window is ``128 * WINDOW`` valid cycles long, and the next window starts in the cycle after the last one, so no sample is lost between windows. The window length and ``TONE_SHIFT`` are copied into working registers at each window start, so a write applies to the first window that starts after the write has been acknowledged. A write that takes effect in the cycle a window closes therefore applies one window later. When ``sync_start`` arrives with ``run`` at 0, it resets the counters and leaves the window inactive.
 
-Window results. At each window end the analyzer latches a complete result set: the window number, sum, sum of squares, minimum, maximum, I and Q. ``CMD.snap`` copies the latest complete set into the held readout registers (offsets 0x080 to 0x0A8) in one cycle, and they keep it until the next ``snap``. Software therefore gives ``snap`` and then reads the words of one window in any order. A ``snap`` in the cycle in which a new set is latched copies the previous set. ``RES_SEQ`` tells which window the held set belongs to. ``sync_start`` clears the latest set, so a ``snap`` before the first window end holds zeros with ``RES_SEQ[31]`` low.
+Window results. At each window end the analyzer latches a complete result set: the window number, sum, sum of squares, minimum, maximum, I and Q. ``CMD.snap`` copies the latest complete set into the held readout registers (offsets 0x080 to 0x0A8) in one cycle, and they keep it until the next ``snap``. Software therefore gives ``snap`` and then reads the words of one window in any order. A ``snap`` in the cycle in which a new set is latched copies the previous set. ``RES_SEQ`` tells which window the held set belongs to. ``sync_start`` clears the latest set, so a ``snap`` before the first window end holds zeros with ``RES_SEQ[31]`` low. A core reset clears it too, together with a window end that is still on its way to it or to ``tone_valid`` when the reset reaches the analyzer, so a ``snap`` after a core reset and before the next window end also holds zeros with ``RES_SEQ[31]`` low.
 
 Statistics. Over the window, the sum and sum of squares of ``v`` and its least and largest value, over every sample of every valid cycle.
 

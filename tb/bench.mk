@@ -49,3 +49,21 @@ bench: $(BENCH_DIR)/simv
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log | sed 's/^/    /'; \
 	done; \
 	exit $$failed
+
+# MUTANT PROBES
+# tb/bench_mutants.py builds the bench on a copy of the RTL with one line
+# changed and passes only when the named run catches it. bench-mutants-bad
+# applies no change and must fail.
+.PHONY: bench-mutants bench-mutants-bad
+bench-mutants:
+	python3 tb/bench_mutants.py --out build/bench_mutants --jobs $(BENCH_JOBS)
+
+# It passes only when the script exits with 1 and reports every probe as
+# surviving, so a crash or a build failure does not count.
+bench-mutants-bad:
+	mkdir -p build/bench_mutants_bad
+	python3 tb/bench_mutants.py --out build/bench_mutants_bad --jobs $(BENCH_JOBS) --identity \
+	  > build/bench_mutants_bad/report.txt 2>&1; status=$$?; cat build/bench_mutants_bad/report.txt; \
+	  probes=$$(grep -c '^FAIL probe .*: survives, the run passes' build/bench_mutants_bad/report.txt); \
+	  test $$status -eq 1 && grep -qx "BENCH MUTANTS 0 of $$probes caught" build/bench_mutants_bad/report.txt \
+	    && test $$probes -gt 0 && echo "bench-mutants-bad: every probe survives with no change, as it must"

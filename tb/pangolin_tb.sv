@@ -3804,6 +3804,82 @@ module pangolin_tb;
     rd_check(TOP_BASE + TOP_SCRATCH, value, "SCRATCH written in the first aclk cycle after the reset");
   endtask
 
+  // CORE RESET AT A WINDOW END
+  // A window's end travels to its result set and its tone_valid in the 12 cycles after the window's
+  // last sample was at the pins. A core reset must drop it wherever it is on that path: after the
+  // reset, a snap before any new window end holds RES_SEQ 0 (no window had ended). The reset reaches
+  // the partitions' registers four cycles after the pin, so the sweep asserts it in every cycle from
+  // 4 before the last sample to 12 after, and the registers enter reset from the sample's cycle to
+  // 16 cycles after it. A first window without a reset fixes the last sample's cycle from its tone
+  // flag on tb_evt[0] and shows that the snap does read a latched set.
+  localparam int RESET_SWEEP_FIRST = -4;
+  localparam int RESET_SWEEP_LAST = 12;
+
+  task automatic start_short_windows(output int accepted);
+    logic [3:0] resp;
+    for (int c = 0; c < 4; c++) begin
+      wr(ana_base(c) + A_WINDOW, 32'd1);
+      wr(ana_base(c) + A_CTRL, 32'h1);
+    end
+    wr(CAP_BASE + C_TONE_LO, 32'hFFFF_FFFF);
+    wr(CAP_BASE + C_EVT_OUT_MASK, 32'h0008);
+    gap_permille = '{0, 0, 0, 0};
+    random_span = 1500;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(8);
+    u_axi.write(TOP_BASE + TOP_SYNC_START, 32'h1, 4'hF, resp);
+    check(resp == OKAY, $sformatf("reset at a window end: SYNC_START write responded %0d", resp));
+    accepted = u_axi.last_accept_cycle;
+  endtask
+
+  task automatic reset_at_window_end();
+    int accepted;
+    int flag;
+    int last_sample;   // cycles from the SYNC_START acceptance to the window's last sample at the pins
+
+    // Window without a reset: its tone flag, then a snap that holds window 0.
+    m_sync = 0;
+    start_short_windows(accepted);
+    flag = -1;
+    while (flag < 0 && cyc < accepted + 300) begin
+      @(posedge clk);
+      flag = first_evt(0, accepted + 1, cyc - 1);
+    end
+    check(flag == accepted + SYNC_LATENCY + 148,
+          $sformatf("reset at a window end: tone flag on tb_evt[0] %0d cycles after the SYNC_START write was accepted, expected %0d",
+                    (flag < 0) ? -1 : flag - accepted, SYNC_LATENCY + 148));
+    last_sample = (flag < 0) ? SYNC_LATENCY + 128 : flag - 20 - accepted;
+    gen_mode = GEN_IDLE;
+    for (int c = 0; c < 4; c++) begin
+      snap_analyzer(c);
+      rd_check(ana_base(c) + A_RES_SEQ, 32'h8000_0000,
+               $sformatf("reset at a window end: converter %0d RES_SEQ after its first window ended, without a reset", c));
+    end
+
+    // The same window, cut by a core reset at each offset from its last sample.
+    for (int offset = RESET_SWEEP_FIRST; offset <= RESET_SWEEP_LAST; offset++) begin
+      reset_core(16);
+      settle_after_core_reset();
+      m_sync = 0;
+      start_short_windows(accepted);
+      wait_until(accepted + last_sample + offset);
+      #(rand_range(1, period_ps - 1) * 1ps);
+      rst_n = 1'b0;
+      m_up = 0;
+      #(16 * period_ps * 1ps);
+      rst_n = 1'b1;
+      settle_after_core_reset();
+      for (int c = 0; c < 4; c++) begin
+        snap_analyzer(c);
+        rd_check(ana_base(c) + A_RES_SEQ, 32'h0,
+                 $sformatf("core reset %0d cycles after the window's last sample: converter %0d RES_SEQ after a snap, with no window ended since the reset",
+                           offset, c));
+      end
+    end
+    $display("SWEEP core reset at a window end over %0d offsets, %0d to %0d cycles from the last sample",
+             RESET_SWEEP_LAST - RESET_SWEEP_FIRST + 1, RESET_SWEEP_FIRST, RESET_SWEEP_LAST);
+  endtask
+
   task automatic run_reset_core();
     logic [3:0] cut_resp;
     random_start_state();
@@ -3816,6 +3892,7 @@ module pangolin_tb;
     write_across_reset(1, 0);
     sweep_core_reset(0, TOP_BASE + TOP_SCRATCH, 32'h0, 32'hFFFF_FFFF);
     sweep_core_reset(0, ana_base(1) + A_GLITCH_THR, 32'h1FFF, 32'h1FFF);
+    reset_at_window_end();
   endtask
 
   task automatic run_reset_axi();

@@ -107,4 +107,4 @@ which runs `make ci`: the lock comparison, the model's self-checks, the regenera
 
 `make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and corner and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and, on the ECO revision, its change count, SLVT share and flat timing, reads both hand-off folders back (`make handoff-check-base`, `handoff-check-eco`, `handoff-check-bad`), and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. Each of our checks starts as soon as the layout that it reads is built and runs beside the sign-off runs, and the two revisions' top sign-offs run side by side, so the release is run as `make -j4 signoff SIGNOFF_FLAGS=--release`. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round in the capture, two at the top: the first moves the clock branches, the second repairs against the moved tree). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, `make eco-endpoints-LEVEL` and `close-endpoints-LEVEL` compare the slack of every endpoint outside a round's edits before and after it, and `make gds-image-LEVEL` draws a level's picture from its GDS.
 
-Our own checks stand where `signoff` measures nothing: `make scan` (shift through every chain of every level on the final netlists, Icarus with cell models generated from the kit's Liberty), `make xcheck` (four-state reset simulation of the RTL top in Icarus), `make formal` (equivalence proofs of the surviving mutants with sby), `make flat-timing` and `make flat-timing-eco` (OpenSTA on all three final netlists of a revision with each level's SPEF, both modes, setup and hold at three corners, the port budgets counted from the top's reference register), `make utilization-LEVEL`, `make vt-LEVEL`, `make clocks-LEVEL` (also failing on any clock cell without load, `make clocks-bad`), `make register-clocks` (every register of every level sees its active clock edge in both modes, at SS; `make register-clocks-bad` holds `scan_en` at the gates and must fail), `make scan-inputs` (every endpoint that a `scan_in` port reaches in the functional mode is the SI pin of a scan flop whose SE pin is at 0, which the functional constraints' cut setup from `scan_in` rests on; `make scan-inputs-bad` holds `scan_en` at 1 and must fail), `make check-LEVEL`, `make power-sources` and the hand-off read-backs (`flow/handoff/`). Each was seen to fail once on a bad input.
+Our own checks stand where `signoff` measures nothing: `make scan` (shift through every chain of every level on the final netlists, Icarus with cell models generated from the kit's Liberty), `make xcheck` (four-state reset simulation of the RTL top in Icarus), `make formal` (equivalence proofs of the surviving mutants with sby), `make bench-mutants` (the bench built on a copy of the RTL with one line changed, for each probe that `tb/bench_mutants.py` lists, must fail in the run it names; `make bench-mutants-bad` changes no line and must fail), `make flat-timing` and `make flat-timing-eco` (OpenSTA on all three final netlists of a revision with each level's SPEF, both modes, setup and hold at three corners, the port budgets counted from the top's reference register), `make utilization-LEVEL`, `make vt-LEVEL`, `make clocks-LEVEL` (also failing on any clock cell without load, `make clocks-bad`), `make register-clocks` (every register of every level sees its active clock edge in both modes, at SS; `make register-clocks-bad` holds `scan_en` at the gates and must fail), `make scan-inputs` (every endpoint that a `scan_in` port reaches in the functional mode is the SI pin of a scan flop whose SE pin is at 0, which the functional constraints' cut setup from `scan_in` rests on; `make scan-inputs-bad` holds `scan_en` at 1 and must fail), `make check-LEVEL`, `make power-sources` and the hand-off read-backs (`flow/handoff/`). Each was seen to fail once on a bad input.
