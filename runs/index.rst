@@ -713,3 +713,4 @@ Records
 - r24_closing_rounds_scan_inputs.rst: the top's closing rounds to their end on r23's databases with surplus hold buffers kept as BUFx2, the analyzer's own closing round, no setup check from ``scan_in`` in the functional mode; analyzer and top signed off, the flat and hand-off misses read.
 - r25_clock_rail_threshold_trim.rst: the analyzer's SRAM clock buffer moved onto its own VDD rail in the 1.0 GHz round, and ten threshold swaps after the top's closing rounds for flat timing and the hand-off hold; every level signed off in both revisions.
 - r26_rtl_checks.rst: ``make formal`` and ``make xcheck`` on the RTL of 68c1558.
+- r27_reset_at_window_end.rst: a core reset swept across a window end in the bench's ``reset_core`` run, the bench's mutant probes and ``make function`` with them.

@@ -31,7 +31,7 @@ Sign-off on these databases:
 
 None of these runs was a release run (`--release`), and they were not made by one `make signoff`. The last release is release 1.0 (commit 78cb467, r19, `runs/r19_release.rst`), whose databases are superseded by these.
 
-Our own checks on r25's databases pass: `make flat-timing` and `make flat-timing-eco` (func setup at SS +7.5 ps on the base and +2.9 ps at 1.0 GHz; hold at FF +7.5 ps in both modes of both revisions), `make handoff-check-base`, `make handoff-check-eco` and `make handoff-check-bad` (every read-back of both folders passes, the top's slow model meets hold at every input by at least 14.0 ps, and every faulty copy fails on its own fault), `make eco-count-LEVEL` and `make eco-vt-LEVEL` at every level, `make vt-pangolin`, `make check-pangolin`, `make register-clocks` and `make scan-inputs` (with `make scan-inputs-bad` failing as it must). On r24's databases, before r25's analyzer 1.0 GHz round and the top's threshold swaps: `make scan` on every level, `make register-clocks-bad`, `make clocks-analyzer`, `make check-analyzer`, `make vt-analyzer`, `make utilization-analyzer` and `make power-sources`. The RTL is that of 68c1558: the testbench's eleven runs, coverage and the mutation check pass at every level (`make function`, r23) and in CI, and `make formal` (the four proofs that r11 wrote for the mutants that survived the draw then) and `make xcheck` pass on it (r26, `runs/r26_rtl_checks.rst`).
+Our own checks on r25's databases pass: `make flat-timing` and `make flat-timing-eco` (func setup at SS +7.5 ps on the base and +2.9 ps at 1.0 GHz; hold at FF +7.5 ps in both modes of both revisions), `make handoff-check-base`, `make handoff-check-eco` and `make handoff-check-bad` (every read-back of both folders passes, the top's slow model meets hold at every input by at least 14.0 ps, and every faulty copy fails on its own fault), `make eco-count-LEVEL` and `make eco-vt-LEVEL` at every level, `make vt-pangolin`, `make check-pangolin`, `make register-clocks` and `make scan-inputs` (with `make scan-inputs-bad` failing as it must). On r24's databases, before r25's analyzer 1.0 GHz round and the top's threshold swaps: `make scan` on every level, `make register-clocks-bad`, `make clocks-analyzer`, `make check-analyzer`, `make vt-analyzer`, `make utilization-analyzer` and `make power-sources`. The RTL is that of 68c1558: the testbench's eleven runs, coverage and the mutation check pass at every level with the bench of 399c6f3 (`make function`, r27, `runs/r27_reset_at_window_end.rst`; its three survivors are those that r11 proved), `make bench-mutants` catches its probe and `make bench-mutants-bad` fails as it must (r27), and `make formal` (the four proofs that r11 wrote for the mutants that survived the draw then) and `make xcheck` pass on it (r26, `runs/r26_rtl_checks.rst`).
 
 Open (rows in `signoff/pending`, each missed by three recorded attempts):
 - register skew (`make clocks-capture`, `make clocks-pangolin`): the capture's own 71.0 ps at SS against our 60 ps (r23), and over all levels 71.1 ps at SS and 82.0 ps at FF, with `aclk`'s mean 22.9 ps before `clk`'s at FF against our 20 ps (r25);
@@ -41,6 +41,7 @@ Open (rows in `signoff/pending`, each missed by three recorded attempts):
 Also open:
 - no `make signoff` has been run from a clean checkout of a commit after release 1.0, so no release has been made of r25;
 - `make` from a clean checkout does not rebuild r25's top: it builds the top's flow stages on the analyzer views of r24's closing round and on the functional constraints of 56a8f76, where r25's top kept flow stages built on r23's analyzer views and earlier constraints. No level has been built from a clean checkout of this commit.
+- `make xcheck` gives no `snap`, so an unknown result set after power-up reaches no port there; it passes with `last_tag`'s reset removed, which the bench's `reset_core` run catches after a core reset instead (r27).
 
 ## Targets and results: base revision, 960 MHz
 
