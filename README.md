@@ -31,7 +31,7 @@ Sign-off on these databases:
 
 None of these runs was a release run (`--release`), and they were not made by one `make signoff`. The last release is release 1.0 (commit 78cb467, r19, `runs/r19_release.rst`), whose databases are superseded by these.
 
-Our own checks on r25's databases pass: `make flat-timing` and `make flat-timing-eco` (func setup at SS +7.5 ps on the base and +2.9 ps at 1.0 GHz; hold at FF +7.5 ps in both modes of both revisions), `make handoff-check-base`, `make handoff-check-eco` and `make handoff-check-bad` (every read-back of both folders passes, the top's slow model meets hold at every input by at least 14.0 ps, and every faulty copy fails on its own fault), `make eco-count-LEVEL` and `make eco-vt-LEVEL` at every level, `make vt-pangolin`, `make check-pangolin`, `make register-clocks` and `make scan-inputs` (with `make scan-inputs-bad` failing as it must). On r24's databases, before r25's analyzer 1.0 GHz round and the top's threshold swaps: `make scan` on every level, `make register-clocks-bad`, `make clocks-analyzer`, `make check-analyzer`, `make vt-analyzer`, `make utilization-analyzer` and `make power-sources`. The RTL is that of 68c1558: the testbench's eleven runs, coverage and the mutation check pass at every level with the bench of 399c6f3 (`make function`, r27, `runs/r27_reset_at_window_end.rst`; its three survivors are those that r11 proved), `make bench-mutants` catches its probe and `make bench-mutants-bad` fails as it must (r27), and `make formal` (the four proofs that r11 wrote for the mutants that survived the draw then) and `make xcheck` pass on it (r26, `runs/r26_rtl_checks.rst`).
+Our own checks on r25's databases pass: `make flat-timing` and `make flat-timing-eco` (func setup at SS +7.5 ps on the base and +2.9 ps at 1.0 GHz; hold at FF +7.5 ps in both modes of both revisions), `make handoff-check-base`, `make handoff-check-eco` and `make handoff-check-bad` (every read-back of both folders passes, the top's slow model meets hold at every input by at least 14.0 ps, and every faulty copy fails on its own fault), `make eco-count-LEVEL` and `make eco-vt-LEVEL` at every level, `make vt-pangolin`, `make check-pangolin`, `make register-clocks` and `make scan-inputs` (with `make scan-inputs-bad` failing as it must). On r24's databases, before r25's analyzer 1.0 GHz round and the top's threshold swaps: `make scan` on every level, `make register-clocks-bad`, `make clocks-analyzer`, `make check-analyzer`, `make vt-analyzer`, `make utilization-analyzer` and `make power-sources`. The RTL is that of 68c1558: the testbench's eleven runs, coverage and the mutation check pass at every level with the bench of 399c6f3 (`make function`, r27, and in CI, `runs/r27_reset_at_window_end.rst`; its three survivors are those that r11 proved), `make bench-mutants` catches its probe and `make bench-mutants-bad` fails as it must (r27), and `make formal` (the four proofs that r11 wrote for the mutants that survived the draw then) and `make xcheck` pass on it (r26, `runs/r26_rtl_checks.rst`).
 
 Open (rows in `signoff/pending`, each missed by three recorded attempts):
 - register skew (`make clocks-capture`, `make clocks-pangolin`): the capture's own 71.0 ps at SS against our 60 ps (r23), and over all levels 71.1 ps at SS and 82.0 ps at FF, with `aclk`'s mean 22.9 ps before `clk`'s at FF against our 20 ps (r25);
@@ -104,7 +104,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
     bash .ci/run
 
-which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. On a clean clone of commit cd7b3d3 with an empty HOME it passed in 36 minutes, with nothing else running (the scripts are those of r25's dry run of 7c85f2d, 27 minutes).
+which runs `make ci`: the lock comparison, the model's self-checks, the regenerated cases against the committed ones, `signoff run --only lock,design,bench,coverage,mutants` on every level, both partitions through placement with our floorplan, scan and SLVT checks, their views, the top's synthesis, and `signoff run --early` on every level. On a clean clone of commit 870ff25 with an empty HOME it passed in 41 minutes, niced, with nothing else running (the flow scripts are those of r25's dry run of 7c85f2d, 27 minutes).
 
 `make` builds every level to GDS and collects the hand-off views of both revisions: the base's (GDS, LEF, Liberty per corner, netlist, SPEF, the SDC of each mode and corner and the scan chain list) in `build/handoff/base/` (`make handoff-base`), and the 1.0 GHz revision's, from the ECO round of every level on the base databases (`make eco-LEVEL`, `eco/`) and with the ECO's scripts, in `build/handoff/eco/` (`make handoff-eco`). `make signoff` builds both revisions, runs `signoff run` whole on every level of the base and then, level by level, on its ECO revision with that revision's own configuration (`signoff/LEVEL_eco.toml`), runs our own checks on the base and, on the ECO revision, its change count, SLVT share and flat timing, reads both hand-off folders back (`make handoff-check-base`, `handoff-check-eco`, `handoff-check-bad`), and fails at the end if any of them failed; with `SIGNOFF_FLAGS=--release` every sign-off run is a release run, which allows no open item. Each of our checks starts as soon as the layout that it reads is built and runs beside the sign-off runs, and the two revisions' top sign-offs run side by side, so the release is run as `make -j4 signoff SIGNOFF_FLAGS=--release`. `make signoff-base` does this for the base alone, and `make signoff-eco-LEVEL` for one level's ECO revision. It takes hours and runs outside CI. `make -f tb/bench.mk bench` runs the testbench alone, and `make place-LEVEL`, `final-LEVEL`, `close-LEVEL`, `views-LEVEL` and `check-LEVEL` run one level's stages; `close-LEVEL` is the closing round on the routed, extracted database (one round in the capture, two at the top: the first moves the clock branches, the second repairs against the moved tree). `make eco-LEVEL`, `eco-views-LEVEL` and `eco-count-LEVEL` run the 1.0 GHz ECO round on a level's final database, `make eco-endpoints-LEVEL` and `close-endpoints-LEVEL` compare the slack of every endpoint outside a round's edits before and after it, and `make gds-image-LEVEL` draws a level's picture from its GDS.
 
